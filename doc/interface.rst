@@ -1,0 +1,553 @@
+Ankara-FRU interface
+====================
+
+Ankara-FRU takes coarse pixels of a foveated render on the fabric port and sends
+full-resolution raster lines on the display port. This document gives what is
+seen at the ports and registers, and the arithmetic of every output pixel,
+fully enough to build a reference model and a testbench from it. The plan
+(Ankara-FRU plan) explains how the design meets it.
+
+Frame geometry
+--------------
+
+An eye frame is 4096 pixels wide and ``64 * H`` lines high, where ``H`` is the
+frame height in tile rows (register ``FRAME``, 1 to 64; 64 for a headset
+panel). The frame is cut into tiles of 64 x 64 output pixels, tile ``(tx, ty)``
+with ``tx`` from 0 to 63 (west to east) and ``ty`` from 0 to ``H-1`` (top to
+bottom). Four column strips of 16 tiles each are handled by the four slices:
+strip ``s`` holds tile columns ``16s`` to ``16s+15`` and output columns
+``1024s`` to ``1024s+1023``.
+
+Each tile has a rate ``r`` from the density map of its eye.
+
+=========  ====  ===========================  ===========================
+rate code  r     coarse pixels of a tile      beats per coarse row
+=========  ====  ===========================  ===========================
+0 (full)   1     64 x 64                      8
+1 (half)   2     32 x 32                      4
+2 (quarter) 4    16 x 16                      2
+3          4     treated as quarter           2
+=========  ====  ===========================  ===========================
+
+A tile at rate ``r`` has ``W = 64/r`` coarse columns and ``W`` coarse rows.
+Coarse pixel ``P[i][k]`` of a tile (row ``i``, column ``k``) is the value that
+the GPU rendered for output pixels ``i*r .. i*r+r-1`` by ``k*r .. k*r+r-1``.
+
+Pixels
+------
+
+A coarse pixel on the fabric is 32 bits, ``{2'b00, R[9:0], G[9:0], B[9:0]}``.
+The two top bits are ignored. A display pixel is 30 bits, ``{R, G, B}``.
+All arithmetic below is done on each colour separately.
+
+Ports
+-----
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+============  =====  =============================================================
+port          dir    meaning
+============  =====  =============================================================
+clk_core      in     core clock, 1.35 GHz
+clk_reg       in     register port clock, 200 MHz, asynchronous to ``clk_core``
+rst_core_n    in     core reset, active low, asynchronous assertion
+rst_reg_n     in     register port reset, active low, asynchronous assertion
+============  =====  =============================================================
+
+Fabric port (AXI4-Stream, ``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =====  ====================================================
+port            dir    meaning
+==============  =====  ====================================================
+fab_tvalid      in     beat valid
+fab_tready      out    beat accepted when both are high at a rising edge
+fab_tdata       in     eight coarse pixels, pixel ``p`` in bits ``32p+31:32p``
+fab_tuser[1:0]  in     strip of the beat
+fab_tuser[2]    in     start of an eye frame (first beat of the frame)
+fab_tuser[3]    in     eye of the frame (0 left, 1 right)
+fab_tlast       in     last beat of an input row
+==============  =====  ====================================================
+
+Display port (valid/ready, ``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =====  ====================================================
+port            dir    meaning
+==============  =====  ====================================================
+disp_valid      out    beat valid
+disp_ready      in     beat taken when both are high at a rising edge
+disp_data       out    eight display pixels, pixel ``p`` in bits ``30p+29:30p``
+disp_sof        out    first beat of an eye frame
+disp_eol        out    last beat of a line
+disp_eye        out    eye of the frame
+==============  =====  ====================================================
+
+A line is 512 beats, west to east: beat ``b`` of line ``y`` holds output
+pixels ``8b`` to ``8b+7``. ``disp_valid`` never falls while ``disp_ready`` is
+low. ``disp_data``, ``disp_sof``, ``disp_eol`` and ``disp_eye`` hold while
+``disp_valid`` is high and ``disp_ready`` low.
+
+Register port (request/acknowledge, ``clk_reg``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =====  ====================================================
+port            dir    meaning
+==============  =====  ====================================================
+reg_req         in     access request
+reg_we          in     1 write, 0 read
+reg_addr[9:0]   in     word address
+reg_wdata[31:0] in     write data
+reg_ack         out    access done
+reg_rdata[31:0] out    read data, valid while ``reg_ack`` is high
+==============  =====  ====================================================
+
+The handshake has four phases. The host raises ``reg_req`` with ``reg_we``,
+``reg_addr`` and ``reg_wdata`` stable. The unit performs the access once and
+raises ``reg_ack``. The host drops ``reg_req``, and the unit then drops
+``reg_ack``. The host holds the request signals until it sees ``reg_ack`` and
+raises the next request only after ``reg_ack`` has fallen. An access takes
+about 4 ``clk_reg`` cycles plus 4 ``clk_core`` cycles.
+
+Rail control (``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============  =====  ==============================================================
+port          dir    meaning
+============  =====  ==============================================================
+rail_off_req  out    1 asks the PMIC to switch VDD_SW off, 0 to switch it on
+rail_good     in     asynchronous, 1 while VDD_SW is within its range
+============  =====  ==============================================================
+
+Test
+~~~~
+
+============  =====  ==============================================================
+port          dir    meaning
+============  =====  ==============================================================
+scan_en       in     scan shift enable
+test_mode     in     1 in every test mode: clamps open, slice clocks on, slice resets released, reset synchronisers bypassed
+scan_in[7:0]  in     scan chain inputs
+scan_out[7:0] out    scan chain outputs
+============  =====  ==============================================================
+
+In functional operation ``scan_en`` and ``test_mode`` are 0, and
+``scan_out`` is undefined.
+
+Registers
+---------
+
+Registers are 32 bits, at word addresses. Unused bits read 0 and ignore
+writes. Addresses not listed read 0 and ignore writes. Every register is
+reset by ``rst_core_n`` only; ``rst_reg_n`` leaves them as they are.
+
+=======  ==========  ====  ===========  ============================================================
+address  name        type  reset        fields
+=======  ==========  ====  ===========  ============================================================
+0x000    ID          RO    0x46525501   identification
+0x001    CTRL        RW    0            bit 0 ``fov_enable``: 1 powers the slices up, 0 powers them down
+0x002    STATUS      RO    see below    state and sticky flags
+0x003    FRAME       RW    64           bits 6:0 frame height ``H`` in tile rows; 0 and values over 64 act as 64
+0x004    BAND        RW    0x00000204   bits 2:0 ``band_shift`` (band width ``B = 1 << band_shift``, values over 5 act as 5); bits 10:8 ``ring_shift`` (values over 5 act as 5)
+0x005    GAZE0       RW    0x08000800   left eye gaze: bits 11:0 x, bits 27:16 y, in output pixels
+0x006    GAZE1       RW    0x08000800   right eye gaze, as GAZE0
+0x007    START       WO    --           bit 0 eye: arms one frame of that eye (see Frames)
+0x008    COEF0       RW    0x00004000   phase 0 taps; tap ``t`` in bits ``8t+7:8t``, signed
+0x009    COEF1       RW    0xFE0F37FC   phase 1 taps
+0x00A    COEF2       RW    0xFC2424FC   phase 2 taps
+0x00B    COEF3       RW    0xFC370FFE   phase 3 taps
+0x00C    MAP_PTR     RW    0            bits 9:0: bit 9 eye, bits 8:1 map word, bit 0 half
+0x00D    MAP_DATA    RW    --           density map access at ``MAP_PTR`` (see Density maps)
+0x00E    FLAGS       W1C   0            sticky flags, write 1 to clear: bit 0 ``aborted``, bit 1 ``input_error``, bit 2 ``stray_beat``
+0x00F    DRAIN       RW    0x00010000   drain time-out in ``clk_core`` cycles (bits 23:0)
+=======  ==========  ====  ===========  ============================================================
+
+STATUS reads:
+
+=====  ============  ============================================================
+bits   name          meaning
+=====  ============  ============================================================
+2:0    power_state   0 off, 1 waiting for the rail to fall, 2 waiting for the rail to rise, 3 starting, 4 on, 5 draining
+3      frame_active  an eye frame is in progress (from its first accepted beat to its last display beat)
+4      armed0        a START for the left eye is pending
+5      armed1        a START for the right eye is pending
+8      aborted       copy of FLAGS bit 0
+9      input_error   copy of FLAGS bit 1
+10     stray_beat    copy of FLAGS bit 2
+=====  ============  ============================================================
+
+Coefficients are 8-bit two's complement and sum to 64 for unity gain. The
+reset values are a Catmull-Rom kernel: phase 0 ``{0, 64, 0, 0}``, phase 1
+``{-4, 55, 15, -2}``, phase 2 ``{-4, 36, 36, -4}``, phase 3 ``{-2, 15, 55, -4}``
+for taps 0 to 3.
+
+Density maps
+~~~~~~~~~~~~
+
+Each eye has a map of 256 words of 64 bits. Word ``4*ty + s`` holds the 16
+tiles of tile row ``ty`` in strip ``s``; tile ``16s + k`` is in bits
+``4k+3:4k``, of which bits 1:0 are its rate code and bits 3:2 are stored and
+read back but not used. The maps are not reset.
+
+``MAP_DATA`` reaches the word and half that ``MAP_PTR`` points at (half 0 is
+bits 31:0, half 1 bits 63:32). A write to half 0 is held in a staging register;
+a write to half 1 writes the whole word, taking bits 31:0 from the staging
+register. A read returns that half of the stored word. Every access to
+``MAP_DATA`` then adds 1 to ``MAP_PTR`` (wrapping from 1023 to 0), so a map is
+written by setting ``MAP_PTR`` once and writing 512 words in order.
+
+A map word of an eye is read for a frame from arming until the frame's input
+ends. The host must write an eye's map before its ``START``: a map write while
+that eye's frame is armed or in progress may or may not be seen by the frame
+(the order is free). Register accesses to the maps wait while the unit reads
+them, so an access may take a few ``clk_core`` cycles longer during a frame.
+
+Frames
+------
+
+Arming
+~~~~~~
+
+Eyes alternate, left first: after a reset or an abort the next frame is a
+left-eye frame, and each frame is followed by one of the other eye. The host
+writes the map and the gaze of an eye, and then writes ``START`` with that
+eye. ``START`` arms one frame of the eye: it latches the gaze, the frame
+height, ``BAND`` and the coefficients. Each eye holds at most one arm; a
+``START`` for an eye that is already armed is ignored. Writes to ``GAZE``,
+``FRAME``, ``BAND`` or ``COEF`` after ``START`` take effect at the next
+``START`` of that eye.
+
+Once the next frame's eye is armed and the previous frame's input has ended
+(its last input beat accepted), the unit reads the first map rows of that eye
+and sends the frame's configuration and first descriptors to the slices. This
+takes about 20 cycles. The frame's start-of-frame beat waits (``fab_tready``
+low) until they have been sent; a host that writes ``START`` early never
+delays it. A start-of-frame beat whose ``fab_tuser[3]`` is not the expected
+eye is taken as the expected eye's frame and sets ``FLAGS.input_error``. The
+arm is used up when the start-of-frame beat is accepted.
+
+Input rows
+~~~~~~~~~~
+
+The fabric sends only the coarse rows that are needed, each once, in a fixed
+order. Within a tile column (all tile rows ``ty`` of one ``tx``), coarse rows
+are numbered down the frame: row ``g`` of the column counts the coarse rows of
+all tiles above. Let ``K(tx, ty)`` be the number of coarse rows of the column
+above tile row ``ty`` (the sum of ``64/r`` over tile rows ``0..ty-1``), and
+for output line ``y`` (``ty = y / 64``, ``v = y % 64``, ``r`` the rate of tile
+``(tx, ty)``), let the centre row be ``c(y) = K(tx, ty) + v / r``.
+
+The input of a frame is a sequence of input rows ``n = -3 .. 64H-1``:
+
+- Input rows -3, -2 and -1 carry coarse rows 0, 1 and 2 of every tile column.
+- Input row ``n >= 0`` carries coarse row ``g = c(n) + 3`` of every tile
+  column for which ``v % r == 0`` (with ``v = n % 64`` and ``r`` the rate of
+  the column's tile in tile row ``n / 64``) and ``g`` exists in the frame
+  (``g`` is below the sum of ``64/r`` over all ``H`` tile rows).
+
+Row ``g`` may lie in the next tile row; its beats then follow that tile's
+rate. Within an input row, each strip's beats go west to east: for each tile
+column that sends, its ``64/r`` coarse pixels in ``8/r`` beats of 8 pixels,
+pixel 0 first. Beats of different strips may be interleaved in any order.
+``fab_tuser[1:0]`` gives each beat's strip. The last beat of an input row has
+``fab_tlast`` set. An input row with no beats sends nothing (no beat and no
+``fab_tlast``). The first beat of a frame (input row -3) has
+``fab_tuser[2]`` set, and every beat of the frame carries its eye in
+``fab_tuser[3]``.
+
+Example: with every tile at full rate, input rows -3 to -1 carry coarse rows
+0 to 2, input row ``n`` carries row ``n + 3`` for ``n <= 64H-4``, and the last
+three input rows are empty. Each non-empty input row has 512 beats, 128 to
+each strip. With every tile at quarter rate, input rows -3 to -1 carry rows 0
+to 2, and input row ``n`` carries row ``n/4 + 3`` when ``n % 4 == 0``: 32
+beats to each strip.
+
+Order and throughput
+~~~~~~~~~~~~~~~~~~~~
+
+Any order of strips within an input row is accepted. Full throughput (8
+output pixels a clock) needs the strips in rotation with at most 8
+consecutive beats to one strip (for example 8 beats to strip 0, 8 to strip 1,
+8 to strip 2, 8 to strip 3, and again). Raster order (all beats of strip 0,
+then strip 1) works at about half the throughput.
+
+Input errors
+~~~~~~~~~~~~
+
+The unit counts each strip's beats of each input row from the map. A beat
+for a strip that has all its beats for the row, or a ``fab_tlast`` that does
+not match the count, sets ``FLAGS.input_error``. A beat for a strip that is
+full is accepted and discarded; an input row ends when every strip has its
+count, whatever ``fab_tlast`` says. A beat without ``fab_tuser[2]`` while no
+frame is in progress is accepted and discarded, and sets
+``FLAGS.stray_beat``. After an abort or a core reset, beats are therefore
+accepted and discarded until a start-of-frame beat is presented; that beat
+waits until the slices are on and its eye is armed.
+
+Output
+~~~~~~
+
+Output lines leave in order, 512 beats each, ``64H`` lines a frame.
+``disp_sof`` is set on the first beat of line 0 and ``disp_eol`` on beat 511
+of every line. With ``disp_ready`` high throughout and the fabric sending in
+rotation, the unit sustains one display beat a clock after the first lines.
+
+Output pixel arithmetic
+-----------------------
+
+For output pixel ``(x, y)``, let ``(tx, ty) = (x/64, y/64)``, ``u = x % 64``,
+``v = y % 64``, ``r`` the tile's rate and ``W = 64/r``. Division is integer
+division throughout, and ``>>>`` is an arithmetic (floor) shift.
+
+Joins
+~~~~~
+
+A tile edge is joined when the tile across it exists in the frame and has the
+same rate. Taps cross a joined edge into the neighbouring tile and stop at an
+edge that is not joined, where they repeat the tile's own edge pixel. The
+frame's outer edges are never joined.
+
+Polyphase path
+~~~~~~~~~~~~~~
+
+The phase of a position ``p`` in a tile at rate ``r`` is ``q = (p % r) * 4 / r``
+(0 to 3); its coarse index is ``i = p / r``. ``C[q][t]`` is coefficient
+``t`` of phase ``q``.
+
+Vertical pass. For every coarse column ``k`` of the tile (and of the
+neighbouring tiles, in their own tile, as the horizontal pass needs):
+
+::
+
+    iv = v / r,  qv = (v % r) * 4 / r
+    row(t) = iv - 1 + t                       for t = 0..3
+    if row(t) < 0  and north edge not joined: row(t) = 0
+    if row(t) >= W and south edge not joined: row(t) = W - 1
+    S     = sum over t of C[qv][t] * P[row(t)][k]
+    V[k]  = (S + 32) >>> 6                    (14-bit signed)
+
+A row ``-1`` is the last coarse row of the tile above, and rows ``W`` and
+``W+1`` are rows 0 and 1 of the tile below (both at the same rate when
+joined).
+
+Horizontal pass:
+
+::
+
+    ih = u / r,  qh = (u % r) * 4 / r
+    col(t) = ih - 1 + t
+    if col(t) < 0  and west edge not joined: col(t) = 0
+    if col(t) >= W and east edge not joined: col(t) = W - 1
+    S2    = sum over t of C[qh][t] * V[col(t)]
+    own   = clip((S2 + 32) >>> 6, 0, 1023)
+
+A column ``-1`` is the last coarse column of the west tile, and ``W`` and
+``W+1`` are columns 0 and 1 of the east tile; their ``V`` values are computed
+in that tile, with that tile's own north and south joins.
+
+Coarser path
+~~~~~~~~~~~~
+
+The coarser grid of a tile has ``W2 = W/2`` rows and columns. Each value is
+the 2 x 2 average
+
+::
+
+    a       = (P[2j][2m]   + P[2j][2m+1]   + 1) >> 1
+    b       = (P[2j+1][2m] + P[2j+1][2m+1] + 1) >> 1
+    D[j][m] = (a + b + 1) >> 1
+
+The bilinear upsample uses eighths:
+
+::
+
+    j0 = v / (2r),  fy = (v % (2r)) * 4 / r         (0 to 7)
+    j1 = j0 + 1; if j1 >= W2: row 0 of the tile below if the south edge is joined, else j1 = W2 - 1
+    BV[m] = (8 - fy) * D[j0][m] + fy * D[j1][m]
+    m0 = u / (2r),  fx = (u % (2r)) * 4 / r
+    m1 = m0 + 1; if m1 >= W2: column 0 of the east tile if the east edge is joined, else m1 = W2 - 1
+    bil = ((8 - fx) * BV[m0] + fx * BV[m1] + 32) >> 6
+
+``BV`` of the east tile's column 0 is computed in that tile, with its own
+south join.
+
+Band weight and cross-fade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile carries four band flags, one per edge (see Bands). With band width
+``B = 1 << band_shift``, the distance of the pixel from each edge is
+``dN = v``, ``dS = 63 - v``, ``dW = u``, ``dE = 63 - u``. For each flagged
+edge with distance ``d < B``, the edge weight is ``B - d``; ``w`` is the
+largest edge weight, or 0.
+
+::
+
+    out = (own * (B - w) + bil * w + B/2) >> band_shift
+
+``out`` is the display pixel (10 bits per colour).
+
+Bands
+~~~~~
+
+The gaze tile of an eye is ``(gx, gy) = (gaze_x / 64, gaze_y / 64)``. The
+ring index of a tile is ``ring = (|tx - gx| + |ty - gy|) >> ring_shift``.
+A tile edge is flagged when the tile across it exists in the frame and has a
+different ring index. With ``ring_shift`` 0 every inner tile edge is flagged.
+
+Power and sequencing
+--------------------
+
+The slices are on VDD_SW, which the PMIC switches by ``rail_off_req``. The
+register file, the maps and the output buffers are on VDD and keep their
+contents while the slices are off. STATUS.power_state shows the sequence.
+
+=====  ============  ===================================================================
+state  name          what the unit does
+=====  ============  ===================================================================
+0      off           ``rail_off_req`` 1, slices clamped, in reset, clocks stopped; beats are not admitted
+1      fall wait     ``rail_off_req`` 1, waiting for synchronised ``rail_good`` to be low
+2      rise wait     ``rail_off_req`` 0, waiting for synchronised ``rail_good`` to be high
+3      starting      slice clocks on, reset held 16 cycles and released, clamps released, credits reloaded, configuration sent
+4      on            frames are admitted
+5      draining      ``fov_enable`` fell: waiting for the frame in progress to end, with the ``DRAIN`` time-out
+=====  ============  ===================================================================
+
+Power-up. With ``fov_enable`` set in state 0, the unit goes to state 1 and
+waits until synchronised ``rail_good`` is low, so that a rail that is still
+falling after an earlier ``rail_off_req`` is never taken as on. It then drops
+``rail_off_req`` (state 2), waits for synchronised ``rail_good`` high, and
+starts the slices (state 3, about 40 cycles). A frame is admitted in state 4
+only.
+
+Power-down. With ``fov_enable`` cleared in state 4 or 3, the unit drains (state
+5) until no frame is in progress, then clamps the slices, resets them, stops
+their clocks and raises ``rail_off_req`` (state 0). A frame in progress ends
+when its last display beat has been taken.
+
+Abort. If the drain time-out runs out, or synchronised ``rail_good`` is low in
+state 3, 4 or 5, the unit aborts at once: clamps and slice resets are set,
+slice clocks stop, ``rail_off_req`` rises, the frame in progress is dropped
+(its input is no longer admitted; lines already complete in the output
+buffers are sent and no more), ``FLAGS.aborted`` is set and the state becomes
+0. A frame admitted after the next power-up runs normally. After
+``rail_good`` falls, VDD_SW must stay within its range for at least 8 ns
+(the synchroniser and the clamp take 3 ``clk_core`` cycles).
+
+With ``fov_enable`` still set after an abort, the unit powers up again by the
+same sequence.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a synchroniser in
+its own domain. While a reset is low, the port behind it accepts nothing:
+``fab_tready`` is low while ``rst_core_n`` is low, and ``reg_ack`` is low while
+either reset is low.
+
+``rst_core_n`` resets everything in ``clk_core``: the register file to its
+reset values, the sequencer to state 0 (so the slices are clamped and, at the
+next power-up, reset), the input and output paths (a frame in progress is
+dropped, as in an abort, but without ``FLAGS.aborted``, which resets to 0),
+and the core end of the register handshake. The maps and output buffers keep
+their contents. After the release, ``rail_off_req`` is 1 and the unit waits
+for ``rail_good`` low before it can power up, as in state 1.
+
+``rst_reg_n`` resets the register port's front end and, through a
+synchroniser, the core end of the register handshake. It changes no register,
+map or frame.
+
+Either reset cancels an access in progress. An access in progress when
+``rst_core_n`` falls is lost with the register file. An access in progress
+when ``rst_reg_n`` falls has been performed once or not at all, and is not
+acknowledged. An access whose ``reg_req`` is high after both resets have been
+released is performed once, as a new access. No access is performed twice
+and none is performed without a request.
+
+Minimum reset length: each reset must stay low for at least 40 ns (8
+``clk_reg`` cycles and 54 ``clk_core`` cycles), which clears both ends of the
+handshake through the crossing synchronisers. Both clocks must run during a
+reset.
+
+Timing of an access after a reset: the first ``reg_req`` may rise in the first
+``clk_reg`` cycle after ``rst_reg_n`` rises; it is acknowledged once both
+domains are out of reset.
+
+Slice boundary
+--------------
+
+This section specifies the ports of ``fru_slice`` as the top drives them. A
+testbench checks the slices through the top; the slice has no bench of its
+own.
+
+=============  =====  ==================================================================
+port           dir    meaning
+=============  =====  ==================================================================
+clk            in     gated ``clk_core``
+rst_n          in     synchronous reset from the sequencer
+in_valid       in     one distribution beat
+in_kind[2:0]   in     0 pixel, 1 west halo, 2 east halo, 3 descriptor, 4 configuration
+in_col[3:0]    in     pixel beats: tile column in the strip (0 west)
+in_rate[1:0]   in     pixel and halo beats: rate code of the beat's tile
+in_last        in     pixel beats: last beat of the column's coarse row
+in_data[255:0] in     beat data
+in_credit      out    one pulse for each beat that leaves the input buffer
+line_grant     in     one pulse grants the slice one output line
+out_valid      out    ``LANES`` output pixels
+out_data       out    pixel ``x`` in bits 29:0, pixel ``x+1`` in bits 59:30
+idle           out    no beat buffered and no line in progress
+scan_en        in     scan shift enable
+test_mode      in     test mode
+scan_in[7:0]   in     scan chain inputs
+scan_out[7:0]  out    scan chain outputs
+=============  =====  ==================================================================
+
+The slice holds up to 8 beats; the top sends a beat only with a credit, and
+starts with 8. Every output of the slice leaves a register.
+
+Pixel beats. The beats of strip ``s`` in the fabric's order, tagged with the
+tile column, the rate of the tile that holds the coarse row, and the last beat
+of each column's row.
+
+Halo beats. The last beat of each coarse row of tile column ``16s - 1`` goes to
+slice ``s`` as a west halo beat (``s`` from 1 to 3), and the first beat of each
+coarse row of tile column ``16s + 16`` goes to slice ``s`` as an east halo beat
+(``s`` from 0 to 2), in the same distribution cycle as the pixel beat to its
+own slice.
+
+Descriptor beats. One descriptor beat for each tile row, to each slice:
+
+============  =================================================================
+bits          field
+============  =================================================================
+10k+1:10k     tile ``k`` (0 to 15): rate code
+10k+2         band flag north
+10k+3         band flag east
+10k+4         band flag south
+10k+5         band flag west
+10k+6         joined north
+10k+7         joined east
+10k+8         joined south
+10k+9         joined west
+161:160       west halo tile (column ``16s - 1``): rate code
+162           west halo tile: joined north
+163           west halo tile: joined south
+165:164       east halo tile (column ``16s + 16``): rate code
+166           east halo tile: joined north
+167           east halo tile: joined south
+168           first tile row of the frame
+169           last tile row of the frame
+============  =================================================================
+
+The descriptors of tile row 0 are sent when the frame is armed and the
+previous frame's input has ended (see Arming); those of tile row ``t + 1`` are sent
+ahead of the beats of input row ``64t + 48``.
+
+Configuration beats. Bits 127:0 hold the 16 coefficients (phase ``q``, tap
+``t`` in bits ``32q+8t+7 : 32q+8t``) and bits 130:128 ``band_shift``. A
+configuration beat is sent to every slice before the first descriptor of each
+frame and after every power-up; the slice uses the last one it has received
+from the first output line of the next frame on.
+
+Output. For each line grant the slice sends its 1024 pixels of the next line,
+west to east, ``LANES`` a beat, as fast as its input allows.
