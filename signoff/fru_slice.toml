@@ -1,0 +1,27 @@
+include = "signoff/fru_slice.limits.toml"
+design = "designs/fru_slice.json"
+
+[files]
+synth = "build/fru_slice/synth.v"
+def = "build/fru_slice/final.def"
+gds = "build/fru_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fru_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fru_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
