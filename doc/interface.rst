@@ -20,14 +20,14 @@ strip ``s`` holds tile columns ``16s`` to ``16s+15`` and output columns
 
 Each tile has a rate ``r`` from the density map of its eye.
 
-=========  ====  ===========================  ===========================
-rate code  r     coarse pixels of a tile      beats per coarse row
-=========  ====  ===========================  ===========================
-0 (full)   1     64 x 64                      8
-1 (half)   2     32 x 32                      4
-2 (quarter) 4    16 x 16                      2
-3          4     treated as quarter           2
-=========  ====  ===========================  ===========================
+===========  ====  ===========================  ===========================
+rate code    r     coarse pixels of a tile      beats per coarse row
+===========  ====  ===========================  ===========================
+0 (full)     1     64 x 64                      8
+1 (half)     2     32 x 32                      4
+2 (quarter)  4     16 x 16                      2
+3            4     treated as quarter           2
+===========  ====  ===========================  ===========================
 
 A tile at rate ``r`` has ``W = 64/r`` coarse columns and ``W`` coarse rows.
 Coarse pixel ``P[i][k]`` of a tile (row ``i``, column ``k``) is the value that
@@ -92,16 +92,16 @@ low. ``disp_data``, ``disp_sof``, ``disp_eol`` and ``disp_eye`` hold while
 Register port (request/acknowledge, ``clk_reg``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==============  =====  ====================================================
-port            dir    meaning
-==============  =====  ====================================================
-reg_req         in     access request
-reg_we          in     1 write, 0 read
-reg_addr[9:0]   in     word address
-reg_wdata[31:0] in     write data
-reg_ack         out    access done
-reg_rdata[31:0] out    read data, valid while ``reg_ack`` is high
-==============  =====  ====================================================
+================  =====  ====================================================
+port              dir    meaning
+================  =====  ====================================================
+reg_req           in     access request
+reg_we            in     1 write, 0 read
+reg_addr[9:0]     in     word address
+reg_wdata[31:0]   in     write data
+reg_ack           out    access done
+reg_rdata[31:0]   out    read data, valid while ``reg_ack`` is high
+================  =====  ====================================================
 
 The handshake has four phases. The host raises ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` stable. The unit performs the access once and
@@ -123,14 +123,14 @@ rail_good     in     asynchronous, 1 while VDD_SW is within its range
 Test
 ~~~~
 
-============  =====  ==============================================================
-port          dir    meaning
-============  =====  ==============================================================
-scan_en       in     scan shift enable
-test_mode     in     1 in every test mode: clamps open, slice clocks on, slice resets released, reset synchronisers bypassed
-scan_in[7:0]  in     scan chain inputs
-scan_out[7:0] out    scan chain outputs
-============  =====  ==============================================================
+==============  =====  ==============================================================
+port            dir    meaning
+==============  =====  ==============================================================
+scan_en         in     scan shift enable
+test_mode       in     1 in every test mode: clamps open, slice clocks on, slice resets released, reset synchronisers bypassed
+scan_in[7:0]    in     scan chain inputs
+scan_out[7:0]   out    scan chain outputs
+==============  =====  ==============================================================
 
 In functional operation ``scan_en`` and ``test_mode`` are 0, and
 ``scan_out`` is undefined.
@@ -480,27 +480,27 @@ This section specifies the ports of ``fru_slice`` as the top drives them. A
 testbench checks the slices through the top; the slice has no bench of its
 own.
 
-=============  =====  ==================================================================
-port           dir    meaning
-=============  =====  ==================================================================
-clk            in     gated ``clk_core``
-rst_n          in     synchronous reset from the sequencer
-in_valid       in     one distribution beat
-in_kind[2:0]   in     0 pixel, 1 west halo, 2 east halo, 3 descriptor, 4 configuration
-in_col[3:0]    in     pixel beats: tile column in the strip (0 west)
-in_rate[1:0]   in     pixel and halo beats: rate code of the beat's tile
-in_last        in     pixel beats: last beat of the column's coarse row
-in_data[255:0] in     beat data
-in_credit      out    one pulse for each beat that leaves the input buffer
-line_grant     in     one pulse grants the slice one output line
-out_valid      out    ``LANES`` output pixels
-out_data       out    pixel ``x`` in bits 29:0, pixel ``x+1`` in bits 59:30
-idle           out    no beat buffered and no line in progress
-scan_en        in     scan shift enable
-test_mode      in     test mode
-scan_in[7:0]   in     scan chain inputs
-scan_out[7:0]  out    scan chain outputs
-=============  =====  ==================================================================
+===============  =====  ==================================================================
+port             dir    meaning
+===============  =====  ==================================================================
+clk              in     gated ``clk_core``
+rst_n            in     synchronous reset from the sequencer
+in_valid         in     one distribution beat
+in_kind[2:0]     in     0 pixel, 1 west halo, 2 east halo, 3 descriptor, 4 configuration
+in_col[3:0]      in     pixel beats: tile column in the strip (0 west)
+in_rate[1:0]     in     pixel and halo beats: rate code of the beat's tile
+in_last          in     pixel beats: last beat of the column's coarse row
+in_data[255:0]   in     beat data
+in_credit        out    one pulse for each beat that leaves the input buffer
+line_grant       in     one pulse grants the slice one output line
+out_valid        out    ``LANES`` output pixels
+out_data         out    pixel ``x`` in bits 29:0, pixel ``x+1`` in bits 59:30
+idle             out    no beat buffered and no line in progress
+scan_en          in     scan shift enable
+test_mode        in     test mode
+scan_in[7:0]     in     scan chain inputs
+scan_out[7:0]    out    scan chain outputs
+===============  =====  ==================================================================
 
 The slice holds up to 8 beats; the top sends a beat only with a credit, and
 starts with 8. Every output of the slice leaves a register.
