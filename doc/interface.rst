@@ -127,7 +127,7 @@ Test
 port            dir    meaning
 ==============  =====  ==============================================================
 scan_en         in     scan shift enable
-test_mode       in     1 in every test mode: clamps open, slice clocks on, slice resets released, reset synchronisers bypassed
+test_mode       in     1 in every test mode: clamps open, slice clocks on, slice resets released, reset synchronisers bypassed, ``rail_off_req`` held at 0
 scan_in[7:0]    in     scan chain inputs
 scan_out[7:0]   out    scan chain outputs
 ==============  =====  ==============================================================
@@ -169,7 +169,7 @@ STATUS reads:
 bits   name          meaning
 =====  ============  ============================================================
 2:0    power_state   0 off, 1 waiting for the rail to fall, 2 waiting for the rail to rise, 3 starting, 4 on, 5 draining
-3      frame_active  an eye frame is in progress (from its first accepted beat to its last display beat)
+3      frame_active  an eye frame is in progress (from its first accepted beat to its last display beat, or until an abort or reset drops it and the line being sent has finished)
 4      armed0        a START for the left eye is pending
 5      armed1        a START for the right eye is pending
 8      aborted       copy of FLAGS bit 0
@@ -221,8 +221,9 @@ height, ``BAND`` and the coefficients. Each eye holds at most one arm; a
 Once the next frame's eye is armed and the previous frame's input has ended
 (its last input beat accepted), the unit reads the first map rows of that eye
 and sends the frame's configuration and first descriptors to the slices. This
-takes about 20 cycles. The frame's start-of-frame beat waits (``fab_tready``
-low) until they have been sent; a host that writes ``START`` early never
+takes about 20 cycles. Until they have been sent, the frame's start-of-frame beat is not admitted:
+the unit may take it into its port register, and then holds ``fab_tready``
+low until the frame is admitted. A host that writes ``START`` early never
 delays it. A start-of-frame beat whose ``fab_tuser[3]`` is not the expected
 eye is taken as the expected eye's frame and sets ``FLAGS.input_error``. The
 arm is used up when the start-of-frame beat is accepted.
@@ -283,15 +284,18 @@ count, whatever ``fab_tlast`` says. A beat without ``fab_tuser[2]`` while no
 frame is in progress is accepted and discarded, and sets
 ``FLAGS.stray_beat``. After an abort or a core reset, beats are therefore
 accepted and discarded until a start-of-frame beat is presented; that beat
-waits until the slices are on and its eye is armed.
+is held (in the port register, with ``fab_tready`` low behind it) until the
+slices are on and its eye is armed.
 
 Output
 ~~~~~~
 
 Output lines leave in order, 512 beats each, ``64H`` lines a frame.
 ``disp_sof`` is set on the first beat of line 0 and ``disp_eol`` on beat 511
-of every line. With ``disp_ready`` high throughout and the fabric sending in
-rotation, the unit sustains one display beat a clock after the first lines.
+of every line. With ``disp_ready`` high throughout and the fabric sending in rotation,
+every tile at full rate, the unit sends at least 6,214 pixels in every 1000
+cycles over a frame, counted from the first accepted input beat to the last
+display beat (each line costs a short turnaround on top of its 512 beats).
 
 Output pixel arithmetic
 -----------------------
@@ -405,7 +409,7 @@ contents while the slices are off. STATUS.power_state shows the sequence.
 =====  ============  ===================================================================
 state  name          what the unit does
 =====  ============  ===================================================================
-0      off           ``rail_off_req`` 1, slices clamped, in reset, clocks stopped; beats are not admitted
+0      off           ``rail_off_req`` 1, slices clamped, in reset, clocks stopped; no frame is admitted
 1      fall wait     ``rail_off_req`` 1, waiting for synchronised ``rail_good`` to be low
 2      rise wait     ``rail_off_req`` 0, waiting for synchronised ``rail_good`` to be high
 3      starting      slice clocks on, reset held 16 cycles and released, clamps released, credits reloaded, configuration sent
@@ -434,16 +438,22 @@ buffers are sent and no more), ``FLAGS.aborted`` is set and the state becomes
 ``rail_good`` falls, VDD_SW must stay within its range for at least 8 ns
 (the synchroniser and the clamp take 3 ``clk_core`` cycles).
 
-With ``fov_enable`` still set after an abort, the unit powers up again by the
-same sequence.
+``fov_enable`` is looked at in every state: set in state 0, the unit goes to
+state 1; cleared in state 1 or 2, it goes back to state 0 (raising
+``rail_off_req``); cleared in state 3 or 4, it drains (state 5). A drain always
+ends in state 0, from which the unit powers up again if ``fov_enable`` is set
+by then. With ``fov_enable`` still set after an abort, the unit also powers up
+again by the same sequence.
 
 Resets
 ------
 
 Each reset asserts asynchronously and is released through a synchroniser in
 its own domain. While a reset is low, the port behind it accepts nothing:
-``fab_tready`` is low while ``rst_core_n`` is low, and ``reg_ack`` is low while
-either reset is low.
+``fab_tready`` is low at every rising edge of ``clk_core`` that comes 440 ps
+or more after ``rst_core_n`` falls, and ``reg_ack`` is low at every rising
+edge of ``clk_reg`` that comes 2.75 ns or more after either reset falls. No
+beat is taken at such an edge.
 
 ``rst_core_n`` resets everything in ``clk_core``: the register file to its
 reset values, the sequencer to state 0 (so the slices are clamped and, at the
@@ -546,8 +556,9 @@ ahead of the beats of input row ``64t + 48``.
 Configuration beats. Bits 127:0 hold the 16 coefficients (phase ``q``, tap
 ``t`` in bits ``32q+8t+7 : 32q+8t``) and bits 130:128 ``band_shift``. A
 configuration beat is sent to every slice before the first descriptor of each
-frame and after every power-up; the slice uses the last one it has received
-from the first output line of the next frame on.
+frame and after every power-up. The slice takes the last configuration beat
+it has received when it starts the first output line of a frame, and keeps it
+for the whole frame.
 
 Output. For each line grant the slice sends its 1024 pixels of the next line,
 west to east, ``LANES`` a beat, as fast as its input allows.
