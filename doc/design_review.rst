@@ -1,0 +1,257 @@
+Ankara-FRU design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and got only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets, and each finding below has the case
+that fails. The plan was then fixed, and each row gives the fix and the bench
+run or script that covers it. Runs that do not exist yet are named by their
+intent, as in the verification section of the Ankara-FRU plan.
+
+Severity is high where the image is wrong, data is lost or the unit hangs,
+medium where a requirement or a check is missed without that, and low where
+only the constraints or documents are affected.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Fabric to line-buffer write took 7 cycles or more. The count had a
+       routing register at the centre, and a beat is two 128-bit words into
+       one single-port bank, so its second word landed at edge 7. An empty
+       FIFO with a fall-through cycle, or a start-of-frame beat held while
+       the gaze was latched and the first descriptors built, took longer.
+     - high
+     - No routing register. The port register steers into the transport
+       registers, an empty FIFO passes the beat to the write stage, and the
+       two words land at edges 5 and 6. The next eye's gaze is latched and
+       its first descriptors sent when the previous eye's input ends.
+     - write-latency script on ``u_slice_0`` and ``u_slice_3``, for an
+       ordinary and a start-of-frame beat in an idle pipe
+   * - R2
+     - Configuration was replayed before the clamps opened. Every replay
+       beat took a credit, but the credit return is a clamped output and
+       read 0, so a 13-beat replay stopped at beat 9. A shorter one leaked
+       credits until ``fab_tready`` stayed low after four power cycles. The
+       slice clocks were never restarted, so the synchronous reset did
+       nothing.
+     - high
+     - Power-up order is rail good, slice clocks on, reset held and
+       released, clamps open, credit counters reloaded and top-side state
+       flushed, configuration replayed under normal credits, then beats and
+       line grants.
+     - power-cycle run with the full-credit assertion, power-off simulation
+   * - R3
+     - Foveation switched off at output line 2000 with the fabric stopped
+       never reached "frame end and every slice idle", so ``rail_off_req``
+       never rose. If the PMIC cut VDD_SW while running, ``rail_good`` was
+       not watched, the clamps stayed open and X reached the credit counters,
+       merge flops, ``fab_tready`` and ``disp_valid``.
+     - high
+     - Drain time-out (``DRAIN``). The time-out, or synchronised
+       ``rail_good`` low in any powered state, aborts at once. The sequencer
+       resets into the clamped state, and the interface gives the least time
+       VDD_SW must stay in range after ``rail_good`` falls.
+     - drain time-out run and rail-loss run, each repeated as a power-off
+       simulation
+   * - R4
+     - After an odd number of accesses the request toggle is 1. A
+       ``rst_core_n`` alone cleared only the core's toggles, so a write made
+       during it was acknowledged at once and never done. A ``rst_reg_n``
+       alone made the core see a phantom access.
+     - high
+     - Either reset clears both ends of the handshake, ``reg_ack`` stays low
+       until both domains are out of reset, and the interface says what
+       becomes of an access that meets a reset.
+     - reset runs after odd and even access counts, with an access during
+       and right after the reset and a read-back
+   * - R5
+     - ``rst_core_n`` falls just after an edge with ``fab_tvalid`` high. The
+       port logic resets synchronously, so ``fab_tready`` is still 1 at the
+       next edge and the fabric completes a transfer that is then dropped.
+     - medium
+     - ``fab_tready`` and ``reg_ack`` are gated by the asynchronously
+       asserted resets.
+     - reset runs asserting each reset in every cycle of a transfer, with a
+       protocol checker
+   * - R6
+     - A slice drains half a beat a clock with 8 credits over a loop of
+       about 7 cycles. In raster order a full-rate row is four runs of 128
+       beats and takes about 984 cycles, 4.16 pixels a clock against the
+       6.214 needed.
+     - medium
+     - The interface asks for the strips in rotation with at most 8
+       consecutive beats to one strip. Other orders work at lower rate.
+     - workload run with runs of 8 (``pixels_per_kcycle`` at least 6,214),
+       raster-order run for data
+   * - R7
+     - A half-rate tile at the east edge of strip 0. Output x = 1023 maps to
+       coarse 511.25, so its taps are 510 to 513, and 512 and 513 belong to
+       strip 1. Each beat went to one slice only, so the image would step at
+       x = 1024, 2048 and 3072, and the bilinear path likewise.
+     - medium
+     - The first and last beat of each strip's coarse row also go to the
+       neighbouring slice as halo beats in the same cycle, the slice keeps
+       the halo pixels of its held rows, and the reference model works on
+       the whole frame.
+     - strip-edge ramps at half and quarter rate, with and without bands
+   * - R8
+     - 740.7 - 330 - 22 ps less 5% OCV leaves about 295 ps of clock latency
+       for the ``disp_*`` registers if the budget counted from the clock
+       pin, and the trunk to the far end is 300 to 500 ps.
+     - none
+     - No fault. Budgets count from the mean clock arrival at the port
+       registers, so insertion delay cancels. The port registers must stay
+       within 30 ps of that mean, at the centre and the west end alike.
+     - sign-off clocks and slack checks on the routed top
+
+Second review
+-------------
+
+A second round of the same review found five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The next eye's first descriptors went out as soon as the previous
+       eye's input ended. A host that wrote that eye's map and gaze a little
+       later got tile row 0 built from the old ones and the rest of the frame
+       from the new ones.
+     - high
+     - ``START`` per eye. It arms one frame and latches the gaze, frame
+       height, band settings and coefficients, and the first descriptors go
+       out only for an armed eye. The host writes map and gaze before
+       ``START``.
+     - register runs that write the other eye's map and gaze during a frame
+       and then ``START`` it, against the model
+   * - S2
+     - After an abort, fabric beats were refused until a start of frame. The
+       fabric still held the rest of the aborted frame and could not present
+       a start of frame before those beats were taken, so both sides waited
+       for good.
+     - high
+     - After an abort or a core reset, beats are accepted and discarded
+       (``FLAGS.stray_beat``) until a start-of-frame beat comes, and that
+       beat waits for the power-up and its arm.
+     - rail-loss run with the fabric sending the rest of the frame, then the
+       next frame, and reset runs in mid-frame
+   * - S3
+     - A full-rate tile next to a half-rate one. The taps of its last columns
+       would reach coarse pixels on another grid, and nothing said what they
+       take, so the model and the RTL could differ at every rate step.
+     - medium
+     - The join rule: taps cross an edge only into a tile of the same rate
+       and repeat the tile's own edge pixel elsewhere. The descriptor carries
+       the four joins of each tile and the north and south joins of the halo
+       tiles.
+     - random-rate runs and strip-edge ramps against the whole-frame model
+   * - S4
+     - Every input row was to end with ``fab_tlast``. At full rate the last
+       three input rows of a frame carry no coarse row, and in a quarter-rate
+       frame three input rows in four are empty, so there is no beat to carry
+       the flag.
+     - high
+     - An empty input row sends nothing. The receiver counts each strip's
+       beats of each row from the map, and ``fab_tlast`` is only checked
+       against that count.
+     - random-rate runs with quarter-rate frames, error runs with mismatched
+       ``fab_tlast``
+   * - S5
+     - ``fov_enable`` cleared and set again within a few cycles. The
+       sequencer raised and dropped ``rail_off_req`` before the PMIC acted,
+       or while the rail was still falling, saw ``rail_good`` still high and
+       opened the clamps onto a collapsing rail.
+     - high
+     - After ``rail_off_req`` rises it stays high until synchronised
+       ``rail_good`` has been seen low, and only then may a power-up start.
+     - quick off-on run with a rail model that falls and rises with a delay
+
+Plan cases
+----------
+
+These faults were found while the plan's sizes and budgets were derived, by
+working the same kind of cases through the fixed plan and interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Left eye then right eye, every tile at full rate, 64 tile rows. The
+       left frame's last input row carries coarse row 4095, and its last
+       output lines 4092 to 4095 read rows 4091 to 4095 in banks 5, 0, 1, 2
+       and 3. About 20 cycles later the right frame's first rows 0, 1 and 2
+       arrive and go to banks 0, 1 and 2, while the left frame still has
+       about 2,000 cycles of output to make from them. The six banks only
+       suffice while input runs one line ahead of output, which the three
+       empty input rows at a frame's end and the three rows at its start
+       break.
+     - high
+     - A bank is freed only when the last output line that reads its row is
+       done, and a write waits for a free bank. The slice keeps two
+       descriptor and two configuration slots, so the next frame's settings
+       can arrive early.
+     - frame-boundary run with the next start of frame as early as allowed,
+       workload run (both eyes back to back, data checked)
+   * - P2
+     - Scan shift with ``test_mode`` at 1. The sequencer's flops are on the
+       chains, so ``rail_off_req`` follows the shifted data, the PMIC
+       switches VDD_SW during the test, and the slice part of every chain
+       shifts X.
+     - medium
+     - ``test_mode`` holds ``rail_off_req`` at 0.
+     - scan shift simulation, which checks that ``rail_off_req`` stays 0
+   * - P3
+     - The R5 gating puts ``rst_core_n`` on a path to ``fab_tready`` of
+       about 740 um, from the west edge to the middle of the north edge.
+       Nothing bounded it, so after routing it could take more than a cycle,
+       and a reset that fell after an edge would not block the next one, R5's
+       own case again.
+     - medium
+     - The path is bounded to 740.7 - 300 = 440 ps (2.75 ns for ``reg_ack``),
+       so a reset blocks every edge that comes one period or more after it
+       falls.
+     - sign-off slack and constraint checks at the top, reset runs
+   * - P4
+     - The specification budgets the fabric port as an input and the display
+       port as an output only. ``fab_tready`` then has no output delay and
+       ``disp_ready`` no input delay, and the constraint check fails on
+       them as unconstrained.
+     - low
+     - Each takes the budget of its own port, 300 ps for ``fab_tready`` and
+       330 ps for ``disp_ready``. The plan lists the budget of every port.
+     - sign-off constraint checks, early checks in CI
+   * - P5
+     - After an abort the port accepts and discards beats, so ``fab_tready``
+       is high when the start-of-frame beat arrives. Refusing just that beat
+       needs ``fab_tready`` to follow ``fab_tuser[2]`` in the same cycle, a
+       pin-to-pin path of 740.7 - 300 - 300 - 22 = 118.7 ps.
+     - medium
+     - ``fab_tready`` comes from a register. After a normal frame end it is
+       held low until the next frame is ready, so the start of frame waits
+       outside. After an abort or a reset, a start of frame that can't go on
+       yet is accepted and held in the port register, and ``fab_tready``
+       stays low after it.
+     - rail-loss and reset runs followed by a frame, with the protocol
+       checker, and the write-latency script (start of frame, idle pipe)

@@ -1,0 +1,837 @@
+Ankara-FRU plan
+===============
+
+Ankara-FRU rebuilds full-resolution eye images from a foveated render. The
+GPU renders each 64 x 64 tile of a 4096 x 4096 eye at full, half or quarter
+rate, and the unit upsamples every tile back to full rate with a separable
+4 x 4 polyphase filter. Near tile edges that are flagged as bands it
+cross-fades towards a bilinear upsample of the next coarser rate, so that rate
+steps do not show. Both eyes share the unit, one eye frame after the other,
+and the output leaves as raster lines of 8 pixels a clock.
+
+The design has two levels. ``fru_slice`` is a hardened block, placed four
+times (``u_slice_0`` to ``u_slice_3``, west to east) on the switchable rail
+VDD_SW, and each slice handles one column strip of 1024 output pixels.
+``fru_top`` holds the four slices and everything else, on VDD, so the maps and
+settings survive while the slices are off. The ports, registers, input order
+and pixel arithmetic are specified in the Ankara-FRU interface. This plan
+explains how the design meets it, and derives its sizes and margins.
+
+The sizing parameter is ``LANES`` in ``fru_pkg``, the number of output pixels a
+slice makes each clock. It is planned at 2 and may go to 1 only if the slice
+does not fit the sign-off machine. The top never overrides it.
+
+Data flow
+---------
+
+A beat enters at the fabric port in the middle of the north edge. The top
+routes it along the north band to the slice of its strip, which writes it into
+its line buffers. The slice filters its rows and returns ``LANES`` pixels a
+clock on its south edge. The south band carries the four returns west to the
+output buffers in the west end, and the display port reads them out as raster
+lines on the south edge.
+
+Units of the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - what it does
+   * - ``fru_fabric_rx``
+     - Port registers, per-strip beat counts checked against the map, halo
+       marking, and one credit counter per slice.
+   * - ``fru_dist``
+     - The 256-bit distribution along the north band. The port register
+       steers straight into one transport register on each side, and no ready
+       runs backwards (credits stand in for it).
+   * - ``fru_map``
+     - The two density maps (one ``fakeram_256x64`` each), written from the
+       register port and read one tile row ahead.
+   * - ``fru_band``
+     - Gaze latch, ring index per tile, band and join flags, and the tile-row
+       descriptors for the slices.
+   * - ``fru_regs``
+     - Register port in ``clk_reg``, the handshake crossing into
+       ``clk_core``, and the register file in ``clk_core``.
+   * - ``fru_seq``
+     - Rail sequencer, driving the clamps, slice resets, slice clock
+       enables, configuration replay and ``rail_off_req``, with the
+       ``rail_good`` synchroniser.
+   * - ``fru_clamp``
+     - One AND gate per slice output bit, clamping it to 0, placed at the
+       slice pin.
+   * - ``fru_merge``
+     - Top flops after the clamps, the return pipeline along the south band,
+       gathering into 240-bit words, and the line grants.
+   * - ``fru_outbuf``
+     - Four ``fakeram7_256x256`` output buffers, used as two line slots of two
+       buffers each.
+   * - ``fru_disp_tx``
+     - Raster read-out, output registers and skid buffer for ``disp_*``.
+
+Units of the slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - what it does
+   * - ``fru_slice_in``
+     - Input register and 8-beat FIFO at the north edge, credit return, beat
+       decode and the halo store.
+   * - ``fru_lb_arb``
+     - Line-buffer arbiter. Bank rotation per tile column, scheduling of
+       writes, decimator reads and tap reads, bank conflicts and stalls.
+   * - ``fru_lb``
+     - Six own-rate banks (``fakeram_256x128``), three coarser banks
+       (``fakeram_256x64``), the 6:1 tap selects and the tap registers.
+   * - ``fru_decim``
+     - 2 x 2 average of own-rate rows into the coarser banks.
+   * - ``fru_vfilt``, ``fru_hfilt``
+     - Vertical then horizontal 4-tap polyphase filter, per lane and colour.
+   * - ``fru_bilin``
+     - Bilinear upsample of the coarser rows.
+   * - ``fru_fade``
+     - Cross-fade of the two by the band weight, rounding and clipping.
+   * - ``fru_slice_ctl``
+     - Output position, tile, phase and band weight sequencing, descriptor
+       and configuration slots.
+   * - ``fru_slice_out``
+     - Output registers at the south edge.
+
+Every memory sits behind a wrapper (``fru_sram_256x128``, ``fru_sram_256x64``
+and ``fru_sram_256x256``), and so do the clock gates, synchronisers and clamps.
+The memories have only a typical Liberty view (clock to output 218 ps), so
+sign-off derates them by 10% and every figure here uses 240 ps.
+
+Input and distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric port stage is two registers deep, and ``fab_tready`` comes from a
+register that says whether the second one is free. It can't depend on the beat
+being presented, because the 300 ps budgets on both sides of the fabric would
+leave 740.7 - 300 - 300 - 22 = 118.7 ps for a path from ``fab_tuser`` to
+``fab_tready``. So the port can't look at a beat's strip before it accepts it,
+and it can't refuse a start-of-frame beat by its flag alone (Ankara-FRU design
+review, P5).
+
+Between frames this works out as follows. Once a frame's input has ended,
+the port knows that the next beat starts a frame, and it holds ``fab_tready``
+low until the next frame is armed and its configuration and first
+descriptors are out. The start-of-frame beat then waits outside. After an
+abort or a core reset the port accepts and discards beats until a start of
+frame comes, so ``fab_tready`` is high when that beat arrives. If the frame
+can't start yet, the beat is accepted and held in the port register, and
+``fab_tready`` stays low after it until the slices are on and the eye is
+armed.
+
+A beat in the port register moves on when its slice has a credit. The top
+counts each strip's beats of every input row from the map, so it knows which
+beat is the first or last of a strip's coarse row. Such a beat also goes to
+the neighbouring slice as a halo beat in the same cycle, and then needs a
+credit at both slices. The count also tells the top when an input row has
+ended, including rows that carry no beats.
+
+The distribution is one 256-bit word broadcast along the north band, with a
+valid, kind, tile column, rate and last flag for each slice. The port register
+sits at the middle of the slice row and drives a west transport register
+(for slices 0 and 1) and an east one (for slices 2 and 3), each about 245 um
+away. Descriptor and configuration beats take a bus cycle of their own. There
+are four descriptor beats per tile row, so they cost about one cycle in 8,000
+at full rate.
+
+Credits and FIFO depth
+~~~~~~~~~~~~~~~~~~~~~~
+
+A slice writes one 128-bit line-buffer word a clock, four coarse pixels, so it
+drains at most one beat every two clocks. Its input FIFO holds 8 beats and the
+top starts each credit counter at 8. A credit goes around this loop, counted
+in the same edges as the write latency below:
+
+====  =============================================================
+edge  step
+====  =============================================================
+1     beat in the port register, credit checked
+2     beat in the transport register, counter decremented
+3     slice input register
+4     beat leaves the input buffer, ``in_credit`` register set
+5     clamp flop at the slice's north edge
+6     return register at the fabric receiver
+7     counter incremented
+8     the next beat can take the credit
+====  =============================================================
+
+So a credit comes back about 7 cycles after it was checked. The 8 credits let
+a run of up to 8 beats go to one strip at one beat a clock. After such a run
+the other three strips take the next 24 beats, during which the slice drains
+its 8 in 16 clocks (32 if every word meets a bank conflict) and its credits
+are back before its next run. This is why the interface asks for the strips in
+rotation with at most 8 consecutive beats to one strip. A halo beat needs no
+SRAM write and drains in one clock, so a run with a halo beat at each end
+costs at most one stall cycle.
+
+Raster order still works, at about half speed. A full-rate input row is then
+four runs of 128 beats. Each run sends 8 beats at one a clock and the remaining
+120 at the drain rate of one per two clocks, about 246 cycles, so the row takes
+about 984 cycles for 4096 pixels, or 4.16 pixels a clock.
+
+Line buffers
+~~~~~~~~~~~~
+
+Each own-rate bank holds one coarse row of the strip, 16 words for each of the
+16 tile columns (64 coarse pixels at full rate, 32 at half and 16 at quarter).
+Banks rotate per tile column, and coarse row ``g`` of a column (numbered as in
+the interface's Input rows section) sits in bank ``g mod 6``.
+
+Output line ``y`` of a column with centre row ``c`` needs these rows, worked
+at full rate and even ``y``:
+
+- rows ``c - 1`` to ``c + 2`` for the four vertical taps,
+- row ``c + 3``, because the bilinear path reads the coarser row below the
+  current one, which averages rows ``c + 2`` and ``c + 3``,
+- and row ``c + 4``, which input row ``y + 1`` is writing meanwhile.
+
+That is six rows, so six banks. Half and quarter rate need the same rows,
+only for more output lines each. Within a frame the centre row moves down by
+at most one row per output line, so six banks are always enough there.
+
+The coarser banks hold one coarser row each (16 words of two 30-bit values
+per tile column at full rate). The bilinear path reads two of them and the
+decimator writes the third, so three are enough, and they rotate the same
+way. The decimator works when the second row of a pair arrives. For each word
+written, it reads the matching word of the pair's first row, the row written
+just before, from its own-rate bank, averages the 2 x 2 groups and writes one
+coarser word.
+
+At the strip edges the taps reach one coarse pixel into the west neighbour
+and two into the east one. The halo store keeps these for each of the
+six held rows, 6 x 3 x 30 = 540 bits plus rate and row tags, about 600 flops
+(estimate). The east neighbour's coarser value is averaged from the same
+pixels when it is needed, so it takes no storage.
+
+The arbiter follows four rules:
+
+- Tap reads go first. No bank is read in two consecutive clocks, even when the
+  window is filled at the start of a line.
+- A write or a decimator read takes the next clock in which its bank is not
+  being read, so it waits at most one clock per word.
+- A bank is freed only when the last output line that reads its row is done,
+  and a write waits for a free bank. This matters at a frame boundary
+  (Ankara-FRU design review, P1), where the next frame's first rows arrive
+  while the last lines of the previous frame are still being made.
+- The FIFO holds beats while writes wait, and credits stop when it is full,
+  so no beat is ever lost to a conflict.
+
+The bandwidth then works out as follows. With ``LANES = 2`` a line advances 2
+pixels a clock, so at full rate each tap bank gives a new 4-pixel word every
+other clock (every fourth at half rate, every eighth at quarter rate). At peak
+a slice receives one beat in 4 clocks on average, which is one word write in 2.
+A conflict needs two tile columns at different coarse rows, which happens only
+where their rates differ in the current tile row or above it. In the worst case
+every word waits a clock and a beat takes 4 clocks, which still matches the
+peak input rate, and the 78% load we need leaves 22% in hand. In a frame with
+every tile at one rate all columns share one rotation, so the peak workload
+has no conflicts at all.
+
+Filter pipeline
+~~~~~~~~~~~~~~~
+
+The tap registers feed a window of three words per tap row, which the
+alignment stage fills from the own banks, the halo store or a repeated edge
+pixel, as the join flags say. The vertical filter makes one value ``V`` per
+coarse column, with ``LANES`` units because at full rate two new columns enter
+the window each clock. The horizontal filter makes one pixel per lane. The
+bilinear path runs beside them on the coarser rows (one column unit and
+``LANES`` pixel units), and the fade stage mixes the two by the band weight.
+
+=================  ============  ===============  ==================
+stage              products      operand sizes    products per slice
+=================  ============  ===============  ==================
+vertical filter    4 per value   8 x 10 bits      24
+horizontal filter  4 per pixel   8 x 14 bits      24
+bilinear           2 per value   4 x 10, 4 x 14   18
+fade               2 per pixel   6 x 10 bits      12
+=================  ============  ===============  ==================
+
+Counts are for ``LANES = 2`` and three colours. Coefficients are registers,
+so these are real multipliers, about 20,000 cells together (estimate). Each
+filter takes two stages (products and reduction, then the final sum with
+rounding), so the slice runs about ten stages from tap read to output
+register (plan). A slice holds two configuration slots and two descriptor
+slots, the current and the next, so a new frame's settings can arrive while
+the last lines of the previous frame are still being made.
+
+Output merge and display read-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two line slots are each a pair of 256 x 256 buffers, 2048 pixels in each
+buffer. While the display reads line ``L`` from one slot, the slices write line
+``L + 1`` into the other, slices 0 and 1 into its first buffer and slices 2 and
+3 into its second. The top grants each slice a line only when the whole line
+has room, so no stall ever reaches a slice in the middle of a line.
+
+Each slice return crosses its clamp into a top flop at the slice edge, then
+two register stages in the south band, and is gathered into 240-bit words at
+the west end. A slice fills a word every 4 clocks, so a buffer receives at most
+two words every 4 clocks from its two slices. When both arrive in the same
+clock one of them waits a clock in a holding register, and one holding
+register per buffer is enough. The display reads its slot at one word a clock
+through output registers and a two-entry skid buffer, which covers the SRAM
+read latency and the registered ``disp_ready``.
+
+Each line costs 512 display cycles plus a turnaround, in which the grant goes
+east through the south band, the slice fills its pipeline and the last word
+comes back through the return pipeline before the display may start the line.
+The turnaround is about 20 cycles (estimate), so the unit peaks near
+8 x 512 / 532 = 7.7 pixels a clock.
+
+Throughput
+~~~~~~~~~~
+
+Two 4096 x 4096 eyes in the 4 ms late-latch window at 1.35 GHz are 33,554,432
+pixels in 5,400,000 cycles, which is 6.214 pixels a clock. With ``LANES = 2``
+the four slices peak at 8 pixels a clock, so we need 78% of the peak. The
+line turnaround above leaves about 7.7 pixels a clock (estimate). Filling the
+line buffers at the start of each eye frame takes four input rows (2,048
+cycles at full rate), which is under 0.1% of the frame. ``LANES = 1`` would cap
+the unit at 4 pixels a clock, short of the target.
+
+The workload run measures this as ``FIGURE pixels_per_kcycle``, display pixels
+times 1000 over the cycles from the first accepted input beat to the last
+display beat, and must reach 6,214.
+
+Write latency
+~~~~~~~~~~~~~
+
+From the fabric port to the line-buffer write of the farthest slice, in an
+idle pipe without bank conflicts, the count is:
+
+====  ===========================================================
+edge  register or write
+====  ===========================================================
+1     port register at the fabric pins
+2     transport register, west or east
+3     slice input register
+4     write stage (empty FIFO passes the beat straight through)
+5     SRAM write of word 0
+6     SRAM write of word 1
+====  ===========================================================
+
+A beat is two 128-bit words into one single-port bank, so its second word is
+the one that counts. A start-of-frame beat counts the same way once the frame
+is ready, because ``fab_tready`` keeps it outside until then. The one exception
+is the first start of frame after an abort or a reset, which may wait in the
+port register for the power-up.
+
+Clocks, resets and modes
+------------------------
+
+========  =========  ===============================================
+clock     period     runs
+========  =========  ===============================================
+clk_core  740.7 ps   top datapath and, through a gate each, the slices
+clk_reg   5 ns       the register port's front end only
+========  =========  ===============================================
+
+The two clocks are asynchronous. A register access crosses into ``clk_core``
+as a synchronised toggle with the address and data held, and the acknowledge
+comes back the same way. The held bits are bounded by one ``clk_core`` period
+so that they settle before the toggle arrives. ``rail_good`` has a two-flop
+synchroniser.
+
+Each reset asserts asynchronously and is released through a synchroniser in
+its own domain (``fru_reset_sync``). Everything behind it uses a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one. Each reset is also
+synchronised into the other domain to clear both ends of the handshake, and
+``fab_tready`` and ``reg_ack`` are gated by the asynchronously asserted
+resets. All synchronisers assert at once, so a reset reaches both ends of
+the handshake together, and the synchronous resets act at the next edge of
+each clock. The 40 ns minimum of the interface is eight ``clk_reg`` cycles,
+so every flop behind either reset sees several edges in reset, the crossing
+synchronisers included. The slice's ``rst_n`` comes from the sequencer and is
+already synchronous.
+
+=========  ============================================================
+mode       what it times
+=========  ============================================================
+func       everything at speed
+slice_off  top at speed, slices off, clamp enables held by case analysis
+shift      scan shift at 100 MHz, ``scan_en`` and ``test_mode`` at 1
+=========  ============================================================
+
+The slice has the modes ``func`` and ``shift``.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, so the
+clock tree's insertion delay does not eat them. The port registers of each
+clock must then stay close to that mean, within 5% of the period (37 ps) or
+30 ps. We hold them to 30 ps, which passes under either reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 22 34
+
+   * - ports
+     - direction
+     - outside
+     - inside
+   * - ``fab_tvalid``, ``fab_tdata``, ``fab_tuser``, ``fab_tlast``
+     - in
+     - 300 ps
+     - 418.7 ps to the port register
+   * - ``fab_tready``
+     - out
+     - 300 ps
+     - 418.7 ps from its register
+   * - ``disp_valid``, ``disp_data``, ``disp_sof``, ``disp_eol``, ``disp_eye``
+     - out
+     - 330 ps
+     - 388.7 ps from the output registers
+   * - ``disp_ready``
+     - in
+     - 330 ps
+     - 388.7 ps
+   * - ``reg_*``
+     - both
+     - 2.25 ns
+     - 2.728 ns of the 5 ns period
+   * - ``rst_core_n``, ``rst_reg_n`` to ``fab_tready`` and ``reg_ack``
+     - through
+     - 300 ps, 2.25 ns
+     - 440 ps to ``fab_tready``, 2.75 ns to ``reg_ack``
+   * - ``rst_core_n``, ``rst_reg_n``, ``rail_good``
+     - in, asynchronous
+     - none
+     - one period of the receiving clock to the first flop
+   * - ``rail_off_req``
+     - out, asynchronous
+     - none
+     - one ``clk_core`` period from its register
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - shift mode
+     - 1 ns
+     - 8.978 ns of the 10 ns period
+   * - ``test_mode``
+     - static
+     - case analysis in every mode
+     -
+
+The inside figure is the period less the outside budget and the 22 ps setup
+uncertainty. The specification gives the fabric and display budgets in one
+direction only, so ``fab_tready`` and ``disp_ready`` take the budget of their
+own port (Ankara-FRU design review, P4). The reset gating of ``fab_tready``
+crosses from the west edge to the middle of the north edge, about 740 um. Its
+bound of 740.7 - 300 = 440 ps means that a reset blocks the transfer at every
+edge that comes one period or more after it falls (Ankara-FRU design review,
+P3).
+
+Every budget has a minimum of 0. A port register may sit up to 30 ps after the
+mean arrival, so the short paths from the pins to the port registers and from
+the output registers to the pins need a little hold delay at the fast corner.
+
+The slice has its own constraints, with every input and output registered and
+60% of the period outside the slice. That is 444.4 ps for the top's part of
+each slice path and 274.3 ps inside the slice.
+
+Power domains and sequencing
+----------------------------
+
+PD_TOP is on VDD and PD_SLICE, the four slices, on VDD_SW, both 0.7 V and with
+a shared VSS that is joined in metal across both domains. The PMIC switches
+VDD_SW, and there is no switch cell on the die. The library has no isolation
+cells, so every slice output bit passes an AND gate in the top with the clamp
+enable, and the top flop after it samples 0 while the slice is off. Each slice
+has 71 clamped outputs (``in_credit``, ``out_valid``, 60 bits of ``out_data``,
+``idle`` and 8 bits of ``scan_out``), 284 gates in all. The UPF describes both
+domains, their power states, and the clamps as isolation located in the parent
+and mapped onto the plain AND cell.
+
+The sequencer steps through the states given in the interface's Power and
+sequencing section. It leaves reset with the slices clamped, in reset and with
+their clocks stopped by a clock gate per slice in the top. On power-up it waits
+for the rail, starts the slice clocks, holds the slice reset for a fixed count,
+releases it, opens the clamps, reloads the credit counters, flushes the
+top-side state of each slice and replays the configuration under normal
+credits. Only then are fabric beats admitted and line grants given. Power-down
+drains the frame, clamps, resets, stops the clocks and raises ``rail_off_req``.
+A drain time-out, or ``rail_good`` low in any powered state, aborts at once.
+
+The clamp enable comes from one register in the west end and is buffered along
+both bands to all 284 gates, about 1,100 um to the farthest, within one cycle.
+With the two synchroniser flops this makes the three ``clk_core`` cycles
+between ``rail_good`` falling and the clamps holding, well inside the 8 ns
+that the interface asks the PMIC to keep VDD_SW in range. The slice resets and
+clock enables go out through one register next to each slice, because their
+timing is not critical.
+
+``test_mode`` opens the clamps, turns the slice clocks on, releases the slice
+resets, bypasses the reset synchronisers and holds ``rail_off_req`` at 0. The
+last is needed because the sequencer's flops are on the scan chains, and
+without it ``rail_off_req`` would follow the shifted data and switch the rail
+during the test (Ankara-FRU design review, P2).
+
+Floorplan
+---------
+
+The die is a strip of about 6:1, with the four slices in one row, a top band
+along each long edge and the west end. The fabric port is on the north edge,
+the display port on the south edge and everything else on the west edge.
+
+::
+
+    north edge, fabric pins centred on x = 650 um
+    +--------+---------------------------------------------------------------+
+    |        | north band: port stage, transport, credits, clock gates       |
+    |  west  +------------+---+------------+---+------------+---+------------+
+    |  end   | slice 0    |ch | slice 1    |ch | slice 2    |ch | slice 3    |
+    |        | VDD_SW     |   |            |   |            |   |            |
+    |        +------------+---+------------+---+------------+---+------------+
+    |        | south band: clamps, return pipeline, line grants              |
+    +--------+---------------------------------------------------------------+
+    south edge, display pins near the west end
+
+The west end is 170 um wide, each slice 231 x 138 um, each channel 12 um wide
+and each band 25 um high.
+
+Slice outline
+~~~~~~~~~~~~~
+
+This is a first sizing, to be redone from the measured cell area at RTL
+freeze. A slice of 60,000 cells at about 0.16 um2 a cell has about 9,500 um2
+of cells (estimate). Its SRAMs take 6 x 16.72 x 84 + 3 x 16.72 x 42 = 10,534
+um2. At the 63% utilisation of the specification the slice needs
+(9,500 + 10,534) / 0.63 = 31,800 um2, for example 231 x 138 um.
+
+Inside the slice, a strip of 14 um along the north edge holds the input
+register, the FIFO and the credit return under the input pins. The SRAMs sit
+in one row below it, 84 um tall, in four mirrored pairs whose pin edges face
+a shared channel of 16 um. Three pairs are own-rate banks, and the fourth
+pairs a stack of two coarser banks with the third. The write path sits in the
+channels, which are at least 14 um wide so that their rows get tap cells. Each
+channel carries a pair's 256 read wires south on M3 and M5, where 16 um offers
+777 tracks. The row is 8 x 16.72 + 4 x 16 = 198 um wide, and the rest of the
+231 um is split between its ends. The tap selects and tap registers sit right
+below the row, in its middle, so that no read wire is longer than about 170 um,
+and the filter pipeline fills the 40 um below, flowing south to the output
+pins.
+
+::
+
+    +---------------------------------------------------------------+
+    | input registers, FIFO, credit return                          |
+    +-----+----+--+----+----+--+----+----+--+----+----+--+----+-----+
+    |     | o0 |ch| o1 | o2 |ch| o3 | o4 |ch| o5 | c0 |ch| c2 |     |
+    |     |    |  |    |    |  |    |    |  |    |----|  |    |     |
+    |     |    |  |    |    |  |    |    |  |    | c1 |  |----|     |
+    |     |    |  |    |    |  |    |    |  |    |    |  |    |     |
+    +-----+----+--+----+----+--+----+----+--+----+----+--+----+-----+
+    | tap selects, tap registers, filters, fade, output registers   |
+    +---------------------------------------------------------------+
+
+Here ``o0`` to ``o5`` are the own-rate banks, ``c0`` to ``c2`` the coarser
+banks and ``ch`` the shared pin channels. The three strips are 14, 84 and
+40 um high.
+
+Die
+~~~
+
+The die is 170 + 4 x 231 + 3 x 12 = 1,130 um wide and 25 + 138 + 25 = 188 um
+high, a ratio of 6.0. The channels between slices are 12 um, the most the
+specification allows. A row that narrow beside a macro gets no tap cells, so
+the channels hold no cells and carry only the few top wires that run north to
+south (the scan links between slices) on M5 and M7. No top cell is placed
+inside a slice, and no buffer sits over one.
+
+The bands are 25 um high. The north band carries about 310 wires along the
+row near its middle (the 256-bit word and 11 control bits for each slice,
+plus the credits), and M4 and M6 offer 520 and 390 tracks across 25 um, so the
+wires take under half of them after the power straps. The height also puts
+one bump row in each band (see Power grid and bumps).
+
+The west end is 170 um wide. From the west edge it holds a 30 um strip with
+the register port and sequencer, the two maps stacked in one column (16.7
+um), a 16 um channel, the four output buffers as two mirrored pairs around a
+shared pin channel (2 x 33.25 + 16 = 82.5 um, two buffers high in 168 of the
+188 um), and a 25 um strip with the merge gather and the display read-out
+next to the south band.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - top pins
+   * - north
+     - fabric port (``fab_*``), centred on x = 650 um, the middle of the
+       slice row
+   * - south
+     - display port (``disp_*``), near the west end
+   * - west
+     - register port, ``clk_core``, ``clk_reg``, resets, ``rail_off_req``,
+       ``rail_good``, ``scan_*``, ``test_mode``
+   * - east
+     - none
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - slice pins
+   * - north
+     - ``clk``, ``rst_n``, ``in_*``, ``in_credit``, ``scan_en``,
+       ``test_mode``, ``scan_in``
+   * - south
+     - ``line_grant``, ``out_valid``, ``out_data``, ``idle``, ``scan_out``
+   * - east, west
+     - none
+
+``line_grant`` and ``idle`` sit on the south edge with the returns, because
+the merge, which grants lines and counts them, lives in the south band.
+
+The fabric port registers sit right under the fabric pins, and the transport
+registers above the first and third channels (x = 407 and 893 um). The
+display output registers sit by their pins, and the clamps and the first top
+flop of each return at the slice's south edge.
+
+Layers
+~~~~~~
+
+=====  =========  ===============================  ==========================
+layer  direction  slice                            top
+=====  =========  ===============================  ==========================
+M1-M3  V, H, V    cells and local wiring           cells, bands and west end
+M4     H          signals, SRAM pins               band signals
+M5     V          signals                          band and channel signals
+M6     H          signals, VDD_SW and VSS straps   band signals
+M7     V          none                             signals, grid
+M8     H          none                             power only
+M9     V          none                             power only, bumps
+=====  =========  ===============================  ==========================
+
+A slice owns M1 to M6 over its whole area. The top may cross a slice only on
+M7, which runs north to south, so every long east-west top wire runs in a
+band. This is why the distribution and the returns can be buffered, in the
+bands, although none of them may be buffered over a slice.
+
+Clock structure
+---------------
+
+``clk_core`` enters on the west edge and splits at the west end into two
+trunks, one along each band. The north trunk feeds the north band and, through
+a clock gate per slice placed in the north band, each slice's clock pin in the
+middle of its north edge. The south trunk feeds the south band, the clamps'
+top flops and the output side of the west end. The two trunks are balanced,
+and the slice pins count as sinks with the slice's own insertion delay from
+its timing view, so that slice registers and top registers see about the
+same clock. The tree is built with a skew bound of 20 ps, so that the fabric
+port registers in the middle of the north edge and the display port registers
+near the west end both sit within 30 ps of the mean.
+
+``clk_reg`` has a small tree in the west end. In shift mode both clocks run
+from the tester at 100 MHz through the same trees, and the slice clock gates
+are forced on.
+
+Power grid and bumps
+--------------------
+
+Each slice brings VDD_SW and VSS out as M6 straps. The top meshes M7 to M9 over
+the whole die. M8 carries the long straps along the row, VDD and VSS in the
+bands and VDD_SW and VSS over the slices, and M7 straps drop onto the slices'
+M6 straps and onto the lower straps of the bands and the west end. M9 runs in
+short segments under the bumps.
+
+Bumps are on a 50 um pitch, in four rows at y = 19, 69, 119 and 169 um and
+23 columns at x = 25 + 50i um. The outer rows fall in the bands and the two
+middle rows over the slices, and no column falls in a channel.
+
+==========================  =====  =====  ======  ====
+region                      sites  VDD    VDD_SW  VSS
+==========================  =====  =====  ======  ====
+west end (3 columns)        12     6      0       6
+bands (2 rows x 20)         40     20     0       20
+slices (2 rows x 20)        40     0      20      20
+==========================  =====  =====  ======  ====
+
+Each slice has 5 VDD_SW and 5 VSS bumps above it, in a checkerboard. These
+sites are the bump view and the IR sources.
+
+The static IR limit is 3% of 0.7 V at 1.25 times the peak-workload power.
+Static drop scales with current, so at workload power the levels share
+3% / 1.25 = 2.4%, which is 0.6% (4.2 mV) inside a slice plus 1.8% (12.6 mV)
+in the top, on each rail. Sign-off judges each level at workload power
+against its own share. VDD has no slice share, so its drop stays within
+1.8% x 1.25 = 2.25%. For the SRAMs alone a slice draws 6 x 3.5 + 3 x 2 = 27 mW
+and the top 2 x 2 + 4 x 6 = 28 mW. VDD_SW then carries 4 x 27 / 0.7 = 154 mA,
+7.7 mA per bump, before the cells, whose power comes from the workload run.
+
+Scan
+----
+
+There are eight chains at the top ports. Chain ``i`` enters at
+``scan_in[i]``, passes chain ``i`` of each slice from west to east, then a
+segment of top flops, and leaves at ``scan_out[i]``. Between slices, each link
+leaves a slice's south edge through its clamp, which ``test_mode`` holds open,
+and runs north through the channel to the next slice's north edge. The top
+segments are stitched by location from the east end back to the west edge.
+Each slice spreads its flops evenly over its eight chains, and the top spreads
+its own over the eight segments.
+
+The ``clk_reg`` flops go at the end of one segment, just before its
+``scan_out``. The only link between the two clock trees then runs from the
+later ``clk_core`` tree into the earlier ``clk_reg`` tree, which is safe for
+hold. ``scan_en`` and ``test_mode`` fan out from the west edge along both bands
+and get their own buffer trees.
+
+Timing budgets
+--------------
+
+The estimates below take about 40 ps per 100 um for buffered wire on M6 and
+M7 at the slow corner, and more on M4 (estimate from the kit's layer
+resistance and capacitance and the slow buffer tables). They are replaced by
+the measured paths once the levels are routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - path
+     - budget
+     - plan
+   * - SRAM read, 6:1 select, tap register
+     - 718.7 ps
+     - 240 ps for the derated macro, about 480 ps left for the select, up to
+       170 um of wire (70 ps) and setup
+   * - slice output flop, clamp, channel, top flop
+     - one cycle, 444.4 ps outside the slice
+     - output flops at the pins, clamp and top flop at the slice edge
+   * - port register to transport register (245 um)
+     - 718.7 ps
+     - about 100 ps of wire, each bit driving both transport registers
+   * - transport register to slice input register (up to 240 um)
+     - 444.4 ps outside the slice
+     - about 100 ps of wire
+   * - return pipeline, slice edge to the west end (up to 850 um)
+     - three hops of 718.7 ps
+     - two register stages in the south band, about 280 um a hop
+   * - clamp enable to the farthest clamp (about 1,100 um)
+     - 718.7 ps
+     - about 450 ps of wire (estimate)
+   * - ``rst_core_n`` to ``fab_tready`` (about 740 um)
+     - 440 ps
+     - about 300 ps of wire (estimate)
+   * - fabric to the farthest line-buffer write
+     - 6 cycles
+     - 6 cycles (see Write latency)
+
+SLVT cap
+~~~~~~~~
+
+At most 32% of the cells at each level may be SLVT, which is 19,200 cells of a
+60,000-cell slice and 9,600 of a 30,000-cell top. The filter arrays alone are
+about 20,000 cells (estimate), so they can't be mapped to SLVT wholesale.
+Synthesis maps with RVT and LVT only, each filter takes two stages so that it
+closes on LVT at the slow corner, and timing repair may use SLVT where a path
+still fails. The floorplan check counts the SLVT share at each level.
+
+Verification
+------------
+
+The interface and a SystemVerilog reference model, which works on the whole
+frame, come before the RTL. One self-checking top-level testbench, written
+from the interface, serves both levels, and the slices are tested where they
+stand (``dut.u_slice_0`` for power). ``fru_lb_arb`` is the hardest unit and
+comes first, with its own unit-level stress test of random rates per tile
+column against a model of the bank contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - bench run
+     - what it checks
+   * - workload run
+     - Peak workload (every tile at full rate, ``ring_shift`` 0 and
+       ``band_shift`` 5 so that every pixel is in a band), both eyes back to
+       back at full size, strips in runs of 8. Prints ``FIGURE
+       pixels_per_kcycle`` (at least 6,214) and gives the activity for power.
+   * - foveated and random-rate runs
+     - Foveated maps and random rates, gaze and band settings against the
+       model.
+   * - strip-edge ramps
+     - Half- and quarter-rate ramps across x = 1024, 2048 and 3072, with and
+       without bands.
+   * - strip-order runs
+     - Rotation, raster order and random orders. Data only, except in the
+       workload run.
+   * - frame-boundary run
+     - Back-to-back frames with the next start of frame presented as early as
+       allowed, checking the last lines of the first frame.
+   * - back-pressure run
+     - ``disp_ready`` patterns, including long stalls.
+   * - register runs
+     - Every register, map access during frames, ``START`` ordering.
+   * - power-cycle run
+     - Three back-to-back power cycles, then a frame. Asserts that each credit
+       counter is full whenever its slice is idle.
+   * - drain time-out, rail-loss and quick off-on runs
+     - Foveation off with the fabric stopped, ``rail_good`` falling while
+       running, ``fov_enable`` toggled within a few cycles, each followed by a
+       frame.
+   * - reset runs
+     - Each reset alone in mid-traffic and both together, at the minimum
+       length, from a random start state, in every cycle of a register
+       transfer, with an access in the first cycle after, and a protocol
+       checker on both ports.
+   * - error runs
+     - Stray beats, wrong counts, wrong eye, ``fab_tlast`` mismatches.
+
+Our own scripts cover the rest:
+
+- the write-latency script, to the second word's write, on ``u_slice_0`` and
+  ``u_slice_3``, for an ordinary beat and a start-of-frame beat in an idle
+  pipe,
+- the power-off simulation, four-state on the final netlist with VDD_SW off,
+  in which no top flop or output may be unknown and a short frame must be
+  correct after power-up,
+- a four-state simulation in which no control output is unknown after reset,
+- a scan shift simulation through every chain, which also checks that
+  ``rail_off_req`` stays 0,
+- flat timing across the hierarchy,
+- the floorplan check (utilisation, channel widths, keep-outs, pin sides,
+  macro orientation, chains, routing layers and SLVT share),
+- the IR sum of both levels on VDD_SW.
+
+Sign-off runs at both levels, and CI runs the early checks and the flow
+through detailed routing at every level.
+
+Measured
+--------
+
+Entries stay empty until the run that measures them is recorded.
+
+===============================  ==========  =====  ======
+figure                           target      slice  top
+===============================  ==========  =====  ======
+synthesized cells                60k / 30k   --     --
+cell area (um2)                  9,500 est.  --     --
+utilisation                      63%         --     --
+die (um)                         1130 x 188  --     --
+setup WNS, func, slow (ps)       >= 0        --     --
+hold WNS, func, fast (ps)        >= 0        --     --
+port register spread (ps)        <= 30       --     --
+SLVT share                       <= 32%      --     --
+IR drop VDD_SW                   0.6 / 1.8%  --     --
+IR drop VDD                      1.8%        --     --
+write latency (cycles)           <= 6        --     --
+pixels_per_kcycle                >= 6,214    --     --
+workload power (mW)                          --     --
+===============================  ==========  =====  ======
