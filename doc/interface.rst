@@ -139,7 +139,8 @@ Registers
 ---------
 
 Registers are 32 bits, at word addresses. Unused bits read 0 and ignore
-writes. Addresses not listed read 0 and ignore writes. Every register is
+writes. A write returns 0 on ``reg_rdata``. A FLAGS bit that is set in the
+same cycle as a write of 1 to it stays set. Addresses not listed read 0 and ignore writes. Every register is
 reset by ``rst_core_n`` only; ``rst_reg_n`` leaves them as they are.
 
 =======  ==========  ====  ===========  ============================================================
@@ -226,7 +227,9 @@ the unit may take it into its port register, and then holds ``fab_tready``
 low until the frame is admitted. A host that writes ``START`` early never
 delays it. A start-of-frame beat whose ``fab_tuser[3]`` is not the expected
 eye is taken as the expected eye's frame and sets ``FLAGS.input_error``. The
-arm is used up when the start-of-frame beat is accepted.
+arm is used up when the start-of-frame beat is accepted. Arms survive a
+slice power cycle and an abort: after every power-up the unit sends the
+configuration and first descriptors of an armed frame again.
 
 Input rows
 ~~~~~~~~~~
@@ -549,9 +552,14 @@ bits          field
 169           last tile row of the frame
 ============  =================================================================
 
-The descriptors of tile row 0 are sent when the frame is armed and the
-previous frame's input has ended (see Arming); those of tile row ``t + 1`` are sent
-ahead of the beats of input row ``64t + 48``.
+The descriptors of tile row 0 are sent when the frame is armed, the slices
+are on and the previous frame's input has ended (see Arming); those of tile
+row ``t + 1`` are sent after the last beat of input row ``64t + 47`` and
+before any beat of input row ``64t + 48``. Halo beats carry the source
+column's tags (``in_col`` 15 and ``in_last`` 1 for a west halo, 0 and 0 for an
+east halo). ``in_rate`` carries rate code 3 as 2; the slice needs it only for
+checks, because ``in_last`` marks the end of each row. Unused data bits of
+descriptor and configuration beats are 0.
 
 Configuration beats. Bits 127:0 hold the 16 coefficients (phase ``q``, tap
 ``t`` in bits ``32q+8t+7 : 32q+8t``) and bits 130:128 ``band_shift``. A
