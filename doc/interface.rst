@@ -153,7 +153,7 @@ address  name        type  reset        fields
 0x004    BAND        RW    0x00000204   bits 2:0 ``band_shift`` (band width ``B = 1 << band_shift``, values over 5 act as 5); bits 10:8 ``ring_shift`` (values over 5 act as 5)
 0x005    GAZE0       RW    0x08000800   left eye gaze: bits 11:0 x, bits 27:16 y, in output pixels
 0x006    GAZE1       RW    0x08000800   right eye gaze, as GAZE0
-0x007    START       WO    --           bit 0 eye: arms one frame of that eye (see Frames)
+0x007    START       WO    --           bit 0 eye: arms one frame of that eye (see Frames); reads 0
 0x008    COEF0       RW    0x00004000   phase 0 taps; tap ``t`` in bits ``8t+7:8t``, signed
 0x009    COEF1       RW    0xFE0F37FC   phase 1 taps
 0x00A    COEF2       RW    0xFC2424FC   phase 2 taps
@@ -200,8 +200,9 @@ written by setting ``MAP_PTR`` once and writing 512 words in order.
 
 A map word of an eye is read for a frame from arming until the frame's input
 ends. The host must write an eye's map before its ``START``: a map write while
-that eye's frame is armed or in progress may or may not be seen by the frame
-(the order is free). Register accesses to the maps wait while the unit reads
+that eye's frame is armed or its input is in progress may or may not be seen
+by the frame (the order is free). Once the frame's last input beat has been
+accepted, the map can be written for the next frame. Register accesses to the maps wait while the unit reads
 them, so an access may take a few ``clk_core`` cycles longer during a frame.
 
 Frames
@@ -280,12 +281,14 @@ Input errors
 ~~~~~~~~~~~~
 
 The unit counts each strip's beats of each input row from the map. A beat
-for a strip that has all its beats for the row, or a ``fab_tlast`` that does
-not match the count, sets ``FLAGS.input_error``. A beat for a strip that is
+for a strip that has all its beats for the row, a ``fab_tlast`` on a beat
+that is not the row's last, or a row's last beat without ``fab_tlast``, sets
+``FLAGS.input_error``. Only the start-of-frame beat's ``fab_tuser[3]`` is
+looked at; the eye bit of later beats is ignored. A beat for a strip that is
 full is accepted and discarded; an input row ends when every strip has its
 count, whatever ``fab_tlast`` says. A beat without ``fab_tuser[2]`` while no
-frame is in progress is accepted and discarded, and sets
-``FLAGS.stray_beat``. After an abort or a core reset, beats are therefore
+frame's input is in progress (in any power state) is accepted and discarded,
+and sets ``FLAGS.stray_beat``. After an abort or a core reset, beats are therefore
 accepted and discarded until a start-of-frame beat is presented; that beat
 is held (in the port register, with ``fab_tready`` low behind it) until the
 slices are on and its eye is armed.
@@ -311,7 +314,7 @@ Joins
 ~~~~~
 
 A tile edge is joined when the tile across it exists in the frame and has the
-same rate. Taps cross a joined edge into the neighbouring tile and stop at an
+same rate (codes 2 and 3 are the same rate). Taps cross a joined edge into the neighbouring tile and stop at an
 edge that is not joined, where they repeat the tile's own edge pixel. The
 frame's outer edges are never joined.
 
@@ -462,8 +465,8 @@ beat is taken at such an edge.
 reset values, the sequencer to state 0 (so the slices are clamped and, at the
 next power-up, reset), the input and output paths (a frame in progress is
 dropped, as in an abort, but without ``FLAGS.aborted``, which resets to 0),
-and the core end of the register handshake. The maps and output buffers keep
-their contents. After the release, ``rail_off_req`` is 1 and the unit waits
+and the core end of the register handshake. The display port stops at once,
+possibly within a line. The maps and output buffers keep their contents. After the release, ``rail_off_req`` is 1 and the unit waits
 for ``rail_good`` low before it can power up, as in state 1.
 
 ``rst_reg_n`` resets the register port's front end and, through a
@@ -474,7 +477,9 @@ Either reset cancels an access in progress. An access in progress when
 ``rst_core_n`` falls is lost with the register file. An access in progress
 when ``rst_reg_n`` falls has been performed once or not at all, and is not
 acknowledged. An access whose ``reg_req`` is high after both resets have been
-released is performed once, as a new access. No access is performed twice
+released is performed once, as a new access, so a host that is not reset
+with ``rst_reg_n`` must drop ``reg_req`` while it is low if the access must not
+be repeated. No access is performed twice
 and none is performed without a request.
 
 Minimum reset length: each reset must stay low for at least 40 ns (8
