@@ -33,24 +33,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "clk_reg", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fru_tb",
-    "files": ["model/fru_model.sv", "tb/fru_tb.sv"],
+    "files": [
+      "model/fru_model.sv",
+      "tb/fru_tb_pkg.sv",
+      "tb/fru_tb_checker.sv",
+      "tb/fru_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=foveated +seed=1",
+      "+test=foveated +seed=2",
+      "+test=edges +seed=1",
+      "+test=power +seed=1",
+      "+test=abort +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=errors +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/fru_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/fru_top/config.mk", "sdc": ["constraints/fru_top.func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fru_top/config.mk",
+    "sdc": [
+      "constraints/fru_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

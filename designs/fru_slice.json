@@ -48,6 +48,8 @@
       "rtl/top/fru_disp_tx.sv",
       "rtl/top/fru_top.sv",
       "model/fru_model.sv",
+      "tb/fru_tb_pkg.sv",
+      "tb/fru_tb_checker.sv",
       "tb/fru_tb.sv"
     ],
     "inc": [],
@@ -55,7 +57,15 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=foveated +seed=1",
+      "+test=foveated +seed=2",
+      "+test=edges +seed=1",
+      "+test=power +seed=1",
+      "+test=abort +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=errors +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

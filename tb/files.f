@@ -1,0 +1,33 @@
+rtl/common/fru_pkg.sv
+rtl/common/fru_clamp.sv
+rtl/common/fru_clock_gate.sv
+rtl/common/fru_reset_sync.sv
+rtl/common/fru_sram_256x128.sv
+rtl/common/fru_sram_256x256.sv
+rtl/common/fru_sram_256x64.sv
+rtl/common/fru_sync.sv
+rtl/slice/fru_bilin.sv
+rtl/slice/fru_decim.sv
+rtl/slice/fru_fade.sv
+rtl/slice/fru_hfilt.sv
+rtl/slice/fru_lb.sv
+rtl/slice/fru_lb_arb.sv
+rtl/slice/fru_slice.sv
+rtl/slice/fru_slice_ctl.sv
+rtl/slice/fru_slice_in.sv
+rtl/slice/fru_slice_out.sv
+rtl/slice/fru_vfilt.sv
+rtl/top/fru_band.sv
+rtl/top/fru_disp_tx.sv
+rtl/top/fru_dist.sv
+rtl/top/fru_fabric_rx.sv
+rtl/top/fru_map.sv
+rtl/top/fru_merge.sv
+rtl/top/fru_outbuf.sv
+rtl/top/fru_regs.sv
+rtl/top/fru_seq.sv
+rtl/top/fru_top.sv
+model/fru_model.sv
+tb/fru_tb_pkg.sv
+tb/fru_tb_checker.sv
+tb/fru_tb.sv
