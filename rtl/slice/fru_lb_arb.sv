@@ -127,7 +127,7 @@ module fru_lb_arb
   logic [12:0]        row_next [COLUMNS];
   logic [2:0]         row_bank [COLUMNS];
   logic [12:0]        rows_done [COLUMNS];
-  logic [12:0]        row_limit [COLUMNS];
+  logic [13:0]        row_limit [COLUMNS];
   logic [COLUMNS-1:0] row_allowed;
   logic [2:0]         beat;
 
@@ -207,7 +207,7 @@ module fru_lb_arb
   // Row counters and keep gating
   always_ff @(posedge clk) begin
     for (int col = 0; col < COLUMNS; col++) begin
-      row_limit[col] <= keep_from[13*col +: 13] + 13'd5;
+      row_limit[col] <= {1'b0, keep_from[13*col +: 13]} + 14'd5;
     end
   end
 

@@ -188,11 +188,11 @@ module fru_slice_in
   // West halo: last coarse pixel of each row of the west tile column
   logic [12:0] west_rows;
   logic [2:0]  west_slot;
-  logic [12:0] west_limit;
+  logic [13:0] west_limit;
   logic [29:0] west_px [HALO_ROWS];
 
   always_ff @(posedge clk) begin
-    west_limit <= keep_from_west + 13'd5;
+    west_limit <= {1'b0, keep_from_west} + 14'd5;
   end
 
   always_ff @(posedge clk) begin
@@ -222,11 +222,11 @@ module fru_slice_in
   // East halo: first two coarse pixels of each row of the east tile column
   logic [12:0] east_rows;
   logic [2:0]  east_slot;
-  logic [12:0] east_limit;
+  logic [13:0] east_limit;
   logic [59:0] east_px [HALO_ROWS];
 
   always_ff @(posedge clk) begin
-    east_limit <= keep_from_east + 13'd5;
+    east_limit <= {1'b0, keep_from_east} + 14'd5;
   end
 
   always_ff @(posedge clk) begin

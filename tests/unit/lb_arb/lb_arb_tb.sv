@@ -130,6 +130,10 @@ class frame_plan;
 endclass
 
 module lb_arb_tb;
+  // Lowest row still read: one above the centre, never below row 0
+  function automatic logic [12:0] keep_row(int centre);
+    return (centre > 0) ? 13'(centre - 1) : 13'd0;
+  endfunction
   import fru_pkg::*;
 
   localparam int MAX_FRAMES = 8;
@@ -605,9 +609,9 @@ module lb_arb_tb;
     end
     if (line + 1 < 64 * plan[frame].height) begin
       if (x == WEST) begin
-        keep_from_west <= 13'(plan[frame].centre(x, line + 1) - 1);
+        keep_from_west <= keep_row(plan[frame].centre(x, line + 1));
       end else begin
-        keep_from_east <= 13'(plan[frame].centre(x, line + 1) - 1);
+        keep_from_east <= keep_row(plan[frame].centre(x, line + 1));
       end
     end
   endtask
@@ -666,7 +670,7 @@ module lb_arb_tb;
     end
 
     if (line + 1 < 64 * plan[frame].height) begin
-      keep_from[13*col +: 13] <= 13'(plan[frame].centre(x, line + 1) - 1);
+      keep_from[13*col +: 13] <= keep_row(plan[frame].centre(x, line + 1));
     end
   endtask
 
