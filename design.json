@@ -84,13 +84,14 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "fru_slice"
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/fru_top/config.mk",
     "sdc": [
-      "constraints/fru_top.func.sdc"
+      "constraints/fru_top.sdc"
     ]
   },
   "goal": {

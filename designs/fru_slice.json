@@ -72,13 +72,14 @@
   "model": "model/fru_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram7_256x256"
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/fru_slice/config.mk",
     "sdc": [
-      "constraints/fru_slice.func.sdc"
+      "constraints/fru_slice.sdc"
     ]
   },
   "goal": {

@@ -8,17 +8,21 @@ gds = "build/fru_slice/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fru_slice.func.sdc"]
+sdc = ["constraints/fru_slice.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fru_slice.shift.sdc"]
+sdc = ["constraints/fru_slice.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# The output buffers sit in the top, which the slice's bench simulates around it
+[[macro]]
+name = "fakeram7_256x256"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

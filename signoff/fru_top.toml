@@ -8,15 +8,15 @@ gds = "build/fru_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fru_top.func.sdc"]
+sdc = ["constraints/fru_top.sdc"]
 
 [[mode]]
 name = "slice_off"
-sdc = ["constraints/fru_top.slice_off.sdc"]
+sdc = ["constraints/fru_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fru_top.shift.sdc"]
+sdc = ["constraints/fru_top.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
