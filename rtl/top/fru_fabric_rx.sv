@@ -133,12 +133,14 @@ module fru_fabric_rx
   assign head_eye = head_user[3];
 
   // Credits
-
+  //
+  // The replay follows a slice reset, so every credit is back even when a beat
+  // was lost in the power cycle.
   logic [3:0][3:0] credit_count;
   logic [3:0]      credit_avail;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || seq_flush) begin
+    if (!rst_n || seq_flush || seq_replay) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         credit_count[slice] <= 4'(SLICE_CREDITS);
       end
@@ -164,11 +166,15 @@ module fru_fabric_rx
   logic [3:0] config_go;
   logic [3:0] desc_go;
   logic       control_busy;
+  logic       control_open;
   logic       replay_busy;
 
+  // Set-up beats of a frame not yet admitted are held while seq_admit is low,
+  // because the slices may be off. The replay drops them and they go out again.
   assign control_busy = (|config_pending) || (|desc_pending);
-  assign config_go = config_pending & credit_avail & {4{!seq_flush}};
-  assign desc_go = desc_pending & ~config_pending & credit_avail & {4{!seq_flush}};
+  assign control_open = (seq_admit || in_frame || replay_busy) && !seq_flush;
+  assign config_go = config_pending & credit_avail & {4{control_open}};
+  assign desc_go = desc_pending & ~config_pending & credit_avail & {4{control_open}};
   assign config_live = replay_busy;
 
   // Row schedule
@@ -358,10 +364,7 @@ module fru_fabric_rx
       config_pending <= config_pending & ~config_go;
       desc_pending <= desc_pending & ~desc_go;
 
-      if (seq_replay) begin
-        config_pending <= 4'b1111;
-        replay_busy <= 1'b1;
-      end else if (replay_busy && config_pending == 4'b0000) begin
+      if (replay_busy && config_pending == 4'b0000) begin
         replay_busy <= 1'b0;
       end
 
@@ -431,6 +434,16 @@ module fru_fabric_rx
           state <= IDLE;
         end
       endcase
+
+      // The power cycle reset the slices, so a frame prepared before it, or
+      // still being prepared, is prepared again once the replay is done. No
+      // frame input is in progress here, as the sequencer drains or aborts first.
+      if (seq_replay) begin
+        config_pending <= 4'b1111;
+        desc_pending <= 4'b0000;
+        replay_busy <= 1'b1;
+        state <= IDLE;
+      end
     end
   end
 

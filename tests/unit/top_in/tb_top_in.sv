@@ -242,6 +242,7 @@ module tb_top_in;
   int seen_input_errors = 0;
   int seen_strays = 0;
   int seen_replays = 0;
+  int preparations = 0;
   int expected_strays = 0;
 
   int           next_eye = 0;
@@ -415,6 +416,16 @@ module tb_top_in;
       return data;
     endfunction
 
+    // Configuration and tile row 0 descriptors that precede a frame
+    function void expect_setup(input int eye);
+      arm_t arm;
+      arm = plan_model[eye];
+      for (int strip = 0; strip < 4; strip++) begin
+        expected_q[strip].push_back(control_beat(KIND_CONFIG, config_beat(arm.band_shift, arm.coef)));
+        expected_q[strip].push_back(control_beat(KIND_DESCRIPTOR, descriptor(eye, arm, 0, strip)));
+      end
+    endfunction
+
     // Frame generation
     //
     // Builds the fabric beats of one frame in the order that `order` asks for,
@@ -434,10 +445,7 @@ module tb_top_in;
       frame_beats.delete();
       first_beat = 1'b1;
 
-      for (int strip = 0; strip < 4; strip++) begin
-        expected_q[strip].push_back(control_beat(KIND_CONFIG, config_beat(arm.band_shift, arm.coef)));
-        expected_q[strip].push_back(control_beat(KIND_DESCRIPTOR, descriptor(eye, arm, 0, strip)));
-      end
+      expect_setup(eye);
 
       // coarse rows above each tile row of every column
       for (int column = 0; column < 64; column++) begin
@@ -687,6 +695,7 @@ module tb_top_in;
       if (input_error_pulse) seen_input_errors++;
       if (stray_beat_pulse) seen_strays++;
       if (replay_done) seen_replays++;
+      if (prep_start) preparations++;
       if (frame_admit) begin
         admitted_frames++;
         if (admit_eye_q.size() == 0) begin
@@ -913,14 +922,18 @@ module tb_top_in;
     while (send_busy) @(negedge clk);
   endtask
 
-  task automatic power_up();
+  // Slices out of reset expect the replayed configuration from the live settings
+  task automatic release_slices();
     logic [255:0] live;
-    int replays;
     live = model.config_beat((cfg_band_shift > 3'd5) ? 5 : int'(cfg_band_shift), cfg_coef);
     slice_in_reset = 1'b0;
     for (int slice = 0; slice < 4; slice++) begin
       model.expected_q[slice].push_back(model.control_beat(KIND_CONFIG, live));
     end
+  endtask
+
+  task automatic replay();
+    int replays;
     @(negedge clk);
     seq_replay = 1'b1;
     @(negedge clk);
@@ -932,6 +945,17 @@ module tb_top_in;
     repeat (2) @(negedge clk);
     if (seen_replays != replays + 1) fail("no single replay_done");
     seq_admit = 1'b1;
+  endtask
+
+  task automatic power_up();
+    release_slices();
+    replay();
+  endtask
+
+  task automatic power_down();
+    @(negedge clk);
+    seq_admit = 1'b0;
+    reset_slices();
   endtask
 
   task automatic wait_quiet(input int limit);
@@ -967,6 +991,14 @@ module tb_top_in;
     end
     if (admit_eye_q.size() != 0) begin
       fail($sformatf("%s: %0d frames not admitted", phase, admit_eye_q.size()));
+    end
+  endtask
+
+  task automatic check_credits(input string phase);
+    for (int slice = 0; slice < 4; slice++) begin
+      if (u_rx.credit_count[slice] != 4'd8) begin
+        fail($sformatf("%s: slice %0d credit counter %0d when idle", phase, slice, u_rx.credit_count[slice]));
+      end
     end
   endtask
 
@@ -1165,11 +1197,86 @@ module tb_top_in;
       check_counts("after reset");
     end
 
-    for (int slice = 0; slice < 4; slice++) begin
-      if (u_rx.credit_count[slice] != 4'd8) begin
-        fail($sformatf("slice %0d credit counter %0d when idle", slice, u_rx.credit_count[slice]));
-      end
+    // Power cycles with the next frame prepared: the slices lost its set-up,
+    // so it must come again after the replay, and only once
+    begin
+      int admitted;
+      int prepared;
+
+      // right frame prepared, its start beat waiting at the port while off
+      plan(1, 2, MAP_MIXED, 1'b0);
+      arm(1);
+      model.expect_setup(1);
+      wait_quiet(2000);
+      power_down();
+      repeat (30) @(negedge clk);
+      release_slices();
+      admitted = admitted_frames;
+      fork
+        send(ORDER_ROTATION, 1'b0, 1 << 30, 1'b0);
+        begin
+          repeat (200) @(negedge clk);
+          if (u_rx.entry_count == 2'd0 || admitted_frames != admitted) fail("start beat not held while off");
+          replay();
+        end
+      join
+      wait_quiet(20000);
+      check_counts("power cycle with a prepared frame");
+
+      // left frame cut off while its set-up is still going out; the slices
+      // come out of reset well before the replay, and nothing may reach them
+      plan(0, 1, MAP_FOVEATED, 1'b0);
+      fork
+        arm(0);
+        begin
+          do @(negedge clk); while (!prep_start);
+          repeat (2) @(negedge clk);
+          power_down();
+          repeat (3) @(negedge clk);
+          release_slices();
+        end
+      join
+      repeat (100) @(negedge clk);
+      replay();
+      send(ORDER_RANDOM, 1'b0, 1 << 30, 1'b0);
+      wait_quiet(20000);
+      check_counts("power cycle during a preparation");
+      check_credits("power cycle during a preparation");
+
+      // right frame armed while off: its set-up goes out once after the power-up
+      power_down();
+      prepared = preparations;
+      plan(1, 1, MAP_HALF, 1'b0);
+      arm(1);
+      repeat (50) @(negedge clk);
+      if (preparations != prepared) fail("frame prepared while off");
+      power_up();
+      send(ORDER_RASTER, 1'b0, 1 << 30, 1'b0);
+      wait_quiet(20000);
+      check_counts("START while off");
+      if (preparations != prepared + 1) fail($sformatf("%0d preparations after START while off, want 1",
+                                                      preparations - prepared));
+
+      // abort with the left frame prepared, then a power-up
+      plan(0, 2, MAP_QUARTER, 1'b0);
+      arm(0);
+      model.expect_setup(0);
+      wait_quiet(2000);
+      @(negedge clk);
+      seq_admit = 1'b0;
+      seq_flush = 1'b1;
+      reset_slices();
+      @(negedge clk);
+      seq_flush = 1'b0;
+      repeat (30) @(negedge clk);
+      if (!armed[0]) fail("left arm lost in the abort");
+      power_up();
+      send(ORDER_ROTATION, 1'b0, 1 << 30, 1'b0);
+      wait_quiet(20000);
+      check_counts("abort with a prepared frame");
     end
+
+    check_credits("end");
     if (model.probe_latency != 2) fail($sformatf("latency of a beat into an idle pipe %0d", model.probe_latency));
 
     $display("checked %0d pixel beats, %0d halo beats, %0d control beats, %0d frames, %0d cycles",
