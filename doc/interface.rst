@@ -108,7 +108,7 @@ The handshake has four phases. The host raises ``reg_req`` with ``reg_we``,
 raises ``reg_ack``. The host drops ``reg_req``, and the unit then drops
 ``reg_ack``. The host holds the request signals until it sees ``reg_ack`` and
 raises the next request only after ``reg_ack`` has fallen. An access takes
-about 4 ``clk_reg`` cycles plus 4 ``clk_core`` cycles.
+about 4 ``clk_reg`` cycles plus 6 ``clk_core`` cycles.
 
 Rail control (``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,9 +1,9 @@
 // Register port and register file. The clk_reg front end takes one four-phase
 // access at a time, holds its address and data, and flips a request toggle that
-// a synchroniser carries into clk_core. The core end performs the access once,
-// keeps the read data and flips an acknowledge toggle back the same way. Each
-// reset is also synchronised into the other domain, so either one clears both
-// ends.
+// a synchroniser carries into clk_core. There the held request is copied into core
+// registers, decoded a cycle later and performed once, and the read data is kept
+// while an acknowledge toggle goes back the same way. Each reset is also
+// synchronised into the other domain, so either one clears both ends.
 module fru_regs (
   input  logic         clk_core,
   input  logic         clk_reg,
@@ -154,13 +154,19 @@ module fru_regs (
   assign reg_ack = front_ack & rst_reg_n & rst_core_n;
 
   // Core end of the handshake
-  logic request_level;
-  logic access_wait;
-  logic pending;
-  logic register_space;
-  logic [3:0] register_index;
-  logic register_write;
-  logic map_start;
+  logic        request_level;
+  logic        request_new;
+  logic        capture;
+  logic        decode_valid;
+  logic        execute_valid;
+  logic        access_wait;
+  logic        core_we;
+  logic [9:0]  core_addr;
+  logic [31:0] core_wdata;
+  logic [15:0] register_select;
+  logic        register_write;
+  logic [15:0] write_enable;
+  logic        map_start;
 
   fru_sync u_request_sync (
     .clk(clk_core),
@@ -169,19 +175,50 @@ module fru_regs (
     .sync_out(request_level)
   );
 
-  // A map access cancelled by rst_reg_n keeps map_req up until fru_map answers
-  assign pending = (request_level != ack_toggle) & ~access_wait & ~map_req;
-  assign register_space = (held_addr[9:4] == 6'd0);
-  assign register_index = held_addr[3:0];
-  assign map_start = pending & register_space & (register_index == ADDR_MAP_DATA);
-  assign register_write = pending & held_we & register_space;
+  // A map access cancelled by rst_reg_n keeps map_req up until fru_map answers, and the
+  // core copies hold for it, so no new access is taken before then
+  assign request_new = request_level != ack_toggle;
+  assign capture = request_new & ~decode_valid & ~execute_valid & ~access_wait & ~map_req;
+
+  always_ff @(posedge clk_core) begin
+    if (!handshake_rst_n) begin
+      decode_valid <= 1'b0;
+      execute_valid <= 1'b0;
+    end else begin
+      decode_valid <= capture;
+      execute_valid <= decode_valid;
+    end
+  end
+
+  // The held request is copied flop to flop on the synchronised toggle, and all decoding
+  // works from the copies, which keeps the crossing paths inside one core period.
+  always_ff @(posedge clk_core) begin
+    if (capture) begin
+      core_we <= held_we;
+      core_addr <= held_addr;
+      core_wdata <= held_wdata;
+    end
+  end
+
+  // Register select, one-hot
+  always_ff @(posedge clk_core) begin
+    if (core_addr[9:4] == 6'd0) begin
+      register_select <= 16'd1 << core_addr[3:0];
+    end else begin
+      register_select <= 16'd0;
+    end
+  end
+
+  assign register_write = execute_valid & core_we;
+  assign write_enable = register_write ? register_select : 16'd0;
+  assign map_start = execute_valid & register_select[ADDR_MAP_DATA];
 
   always_ff @(posedge clk_core) begin
     if (!handshake_rst_n) begin
       ack_toggle <= 1'b0;
       access_wait <= 1'b0;
     end else begin
-      if (pending && !map_start) begin
+      if (execute_valid && !map_start) begin
         ack_toggle <= ~ack_toggle;
       end
       if (map_start) begin
@@ -204,12 +241,8 @@ module fru_regs (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (map_start) begin
-      map_we <= held_we;
-      map_wdata <= held_wdata;
-    end
-  end
+  assign map_we = core_we;
+  assign map_wdata = core_wdata;
 
   // Register file
   logic [6:0]  frame_height;
@@ -239,29 +272,40 @@ module fru_regs (
       coef[2] <= 32'hFC24_24FC;
       coef[3] <= 32'hFC37_0FFE;
       drain_cycles <= 24'h01_0000;
-    end else if (register_write) begin
-      case (register_index)
-        ADDR_CTRL: fov_enable <= held_wdata[0];
-        ADDR_FRAME: frame_height <= held_wdata[6:0];
-        ADDR_BAND: begin
-          band_shift <= held_wdata[2:0];
-          ring_shift <= held_wdata[10:8];
-        end
-        ADDR_GAZE0: begin
-          gaze0_x <= held_wdata[11:0];
-          gaze0_y <= held_wdata[27:16];
-        end
-        ADDR_GAZE1: begin
-          gaze1_x <= held_wdata[11:0];
-          gaze1_y <= held_wdata[27:16];
-        end
-        ADDR_COEF0: coef[0] <= held_wdata;
-        ADDR_COEF1: coef[1] <= held_wdata;
-        ADDR_COEF2: coef[2] <= held_wdata;
-        ADDR_COEF3: coef[3] <= held_wdata;
-        ADDR_DRAIN: drain_cycles <= held_wdata[23:0];
-        default: ;
-      endcase
+    end else begin
+      if (write_enable[ADDR_CTRL]) begin
+        fov_enable <= core_wdata[0];
+      end
+      if (write_enable[ADDR_FRAME]) begin
+        frame_height <= core_wdata[6:0];
+      end
+      if (write_enable[ADDR_BAND]) begin
+        band_shift <= core_wdata[2:0];
+        ring_shift <= core_wdata[10:8];
+      end
+      if (write_enable[ADDR_GAZE0]) begin
+        gaze0_x <= core_wdata[11:0];
+        gaze0_y <= core_wdata[27:16];
+      end
+      if (write_enable[ADDR_GAZE1]) begin
+        gaze1_x <= core_wdata[11:0];
+        gaze1_y <= core_wdata[27:16];
+      end
+      if (write_enable[ADDR_COEF0]) begin
+        coef[0] <= core_wdata;
+      end
+      if (write_enable[ADDR_COEF1]) begin
+        coef[1] <= core_wdata;
+      end
+      if (write_enable[ADDR_COEF2]) begin
+        coef[2] <= core_wdata;
+      end
+      if (write_enable[ADDR_COEF3]) begin
+        coef[3] <= core_wdata;
+      end
+      if (write_enable[ADDR_DRAIN]) begin
+        drain_cycles <= core_wdata[23:0];
+      end
     end
   end
 
@@ -271,8 +315,8 @@ module fru_regs (
       map_pointer <= 10'd0;
     end else if (map_ack) begin
       map_pointer <= map_pointer + 10'd1;
-    end else if (register_write && register_index == ADDR_MAP_PTR) begin
-      map_pointer <= held_wdata[9:0];
+    end else if (write_enable[ADDR_MAP_PTR]) begin
+      map_pointer <= core_wdata[9:0];
     end
   end
 
@@ -282,9 +326,9 @@ module fru_regs (
       start_valid <= 1'b0;
       start_eye <= 1'b0;
     end else begin
-      start_valid <= register_write & (register_index == ADDR_START);
-      if (register_write && register_index == ADDR_START) begin
-        start_eye <= held_wdata[0];
+      start_valid <= write_enable[ADDR_START];
+      if (write_enable[ADDR_START]) begin
+        start_eye <= core_wdata[0];
       end
     end
   end
@@ -294,7 +338,7 @@ module fru_regs (
   logic [2:0] flag_clear;
 
   assign flag_set = {stray_beat_pulse, input_error_pulse, abort_pulse};
-  assign flag_clear = (register_write && register_index == ADDR_FLAGS) ? held_wdata[2:0] : 3'd0;
+  assign flag_clear = write_enable[ADDR_FLAGS] ? core_wdata[2:0] : 3'd0;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -304,38 +348,30 @@ module fru_regs (
     end
   end
 
-  // Read data
+  // Read data, an AND-OR select
   logic [31:0] read_value;
 
-  always_comb begin
-    read_value = 32'd0;
-    if (register_space) begin
-      case (register_index)
-        ADDR_ID: read_value = ID_VALUE;
-        ADDR_CTRL: read_value = {31'd0, fov_enable};
-        ADDR_STATUS: read_value = {21'd0, flags, 2'd0, armed, frame_active, power_state};
-        ADDR_FRAME: read_value = {25'd0, frame_height};
-        ADDR_BAND: read_value = {21'd0, ring_shift, 5'd0, band_shift};
-        ADDR_GAZE0: read_value = {4'd0, gaze0_y, 4'd0, gaze0_x};
-        ADDR_GAZE1: read_value = {4'd0, gaze1_y, 4'd0, gaze1_x};
-        ADDR_COEF0: read_value = coef[0];
-        ADDR_COEF1: read_value = coef[1];
-        ADDR_COEF2: read_value = coef[2];
-        ADDR_COEF3: read_value = coef[3];
-        ADDR_MAP_PTR: read_value = {22'd0, map_pointer};
-        ADDR_FLAGS: read_value = {29'd0, flags};
-        ADDR_DRAIN: read_value = {8'd0, drain_cycles};
-        default: read_value = 32'd0;
-      endcase
-    end
-  end
+  assign read_value = ({32{register_select[ADDR_ID]}} & ID_VALUE)
+                    | ({32{register_select[ADDR_CTRL]}} & {31'd0, fov_enable})
+                    | ({32{register_select[ADDR_STATUS]}} & {21'd0, flags, 2'd0, armed, frame_active, power_state})
+                    | ({32{register_select[ADDR_FRAME]}} & {25'd0, frame_height})
+                    | ({32{register_select[ADDR_BAND]}} & {21'd0, ring_shift, 5'd0, band_shift})
+                    | ({32{register_select[ADDR_GAZE0]}} & {4'd0, gaze0_y, 4'd0, gaze0_x})
+                    | ({32{register_select[ADDR_GAZE1]}} & {4'd0, gaze1_y, 4'd0, gaze1_x})
+                    | ({32{register_select[ADDR_COEF0]}} & coef[0])
+                    | ({32{register_select[ADDR_COEF1]}} & coef[1])
+                    | ({32{register_select[ADDR_COEF2]}} & coef[2])
+                    | ({32{register_select[ADDR_COEF3]}} & coef[3])
+                    | ({32{register_select[ADDR_MAP_PTR]}} & {22'd0, map_pointer})
+                    | ({32{register_select[ADDR_FLAGS]}} & {29'd0, flags})
+                    | ({32{register_select[ADDR_DRAIN]}} & {8'd0, drain_cycles});
 
   // Writes return 0, so the port never shows an unwritten map word
   always_ff @(posedge clk_core) begin
     if (map_ack) begin
-      core_rdata <= map_we ? 32'd0 : map_rdata;
-    end else if (pending) begin
-      core_rdata <= held_we ? 32'd0 : read_value;
+      core_rdata <= core_we ? 32'd0 : map_rdata;
+    end else if (execute_valid) begin
+      core_rdata <= core_we ? 32'd0 : read_value;
     end
   end
 

@@ -112,11 +112,13 @@ module tb_regs;
     $display("tb_regs: FAIL at %0t ps: %s", $time, text);
   endtask
 
-  // Map model, answering after a random wait and reset with the core
+  // Map model, answering after a random wait and reset with the core. One wait in eight
+  // outlasts a reset, as when frame reads hold the maps, and the request must stay steady.
   logic [31:0] map_memory [1024];
   int          map_wait = -1;
   int          write_count [int unsigned];
   int          read_count = 0;
+  logic [42:0] map_request;
 
   always @(posedge clk_core) begin
     map_ack <= 1'b0;
@@ -124,23 +126,29 @@ module tb_regs;
       map_wait = -1;
     end else if (map_req && !map_ack) begin
       if (map_wait < 0) begin
-        map_wait = $urandom_range(0, 4);
-      end else if (map_wait == 0) begin
-        map_wait = -1;
-        map_ack <= 1'b1;
-        map_rdata <= map_memory[map_ptr];
-        if (map_we) begin
-          map_memory[map_ptr] = map_wdata;
-          if (write_count.exists(map_wdata)) begin
-            write_count[map_wdata]++;
+        map_wait = ($urandom_range(0, 7) == 0) ? $urandom_range(100, 200) : $urandom_range(0, 4);
+        map_request = {map_we, map_ptr, map_wdata};
+      end else begin
+        if ({map_we, map_ptr, map_wdata} !== map_request) begin
+          fail("map request changed before its acknowledge");
+        end
+        if (map_wait == 0) begin
+          map_wait = -1;
+          map_ack <= 1'b1;
+          map_rdata <= map_memory[map_ptr];
+          if (map_we) begin
+            map_memory[map_ptr] = map_wdata;
+            if (write_count.exists(map_wdata)) begin
+              write_count[map_wdata]++;
+            end else begin
+              write_count[map_wdata] = 1;
+            end
           end else begin
-            write_count[map_wdata] = 1;
+            read_count++;
           end
         end else begin
-          read_count++;
+          map_wait--;
         end
-      end else begin
-        map_wait--;
       end
     end
   end
@@ -158,6 +166,25 @@ module tb_regs;
     if (reg_ack && (!rst_core_n || !rst_reg_n)) begin
       fail("reg_ack high during a reset");
     end
+  end
+
+  // The core copies take the held request only after it has been stable for a core period
+  logic        held_we_before;
+  logic [9:0]  held_addr_before;
+  logic [31:0] held_wdata_before;
+  int          captures = 0;
+
+  always @(posedge clk_core) begin
+    if (dut.capture && dut.handshake_rst_n) begin
+      captures++;
+      if ({dut.held_we, dut.held_addr, dut.held_wdata}
+          !== {held_we_before, held_addr_before, held_wdata_before}) begin
+        fail("core copies taken while the held request changed");
+      end
+    end
+    held_we_before <= dut.held_we;
+    held_addr_before <= dut.held_addr;
+    held_wdata_before <= dut.held_wdata;
   end
 
   logic ack_seen = 1'b0;
@@ -298,7 +325,7 @@ module tb_regs;
     fork
       write(10'h00E, 32'd2);
       begin
-        wait (dut.register_write && dut.register_index == 4'hE);
+        wait (dut.write_enable[4'hE]);
         input_error_pulse = 1'b1;
         @(posedge clk_core);
         #1;
@@ -324,7 +351,22 @@ module tb_regs;
   int unsigned next_value = 32'h5000_0000;
   logic [9:0]  pointer_model;
 
+  // Resets that fell while the core end was copying, decoding, executing or waiting for the map
+  int stage_hits [3][4];
+
   task automatic pulse_reset(input int which, input int length_ps);
+    if (dut.capture) begin
+      stage_hits[which][0]++;
+    end
+    if (dut.decode_valid) begin
+      stage_hits[which][1]++;
+    end
+    if (dut.execute_valid) begin
+      stage_hits[which][2]++;
+    end
+    if (dut.access_wait) begin
+      stage_hits[which][3]++;
+    end
     if (which != 1) begin
       rst_core_n = 1'b0;
     end
@@ -339,8 +381,9 @@ module tb_regs;
   endtask
 
   // Reset kind 0 is the core alone, 1 the register port alone, 2 both
+  // The delay counts from the request, or from the front end's toggle when anchored
   task automatic reset_case(input int which, input int prior, input int delay_ps, input int kind,
-                            input bit access_in_reset);
+                            input bit access_in_reset, input bit anchored);
     int unsigned interrupted;
     int          start_before;
     int          start_after;
@@ -374,7 +417,12 @@ module tb_regs;
         endcase
       end
       begin
-        #(delay_ps + 300);
+        if (anchored) begin
+          @(dut.request_toggle);
+          #(delay_ps);
+        end else begin
+          #(delay_ps + 300);
+        end
         pulse_reset(which, RESET_PS + $urandom_range(0, 3000));
       end
     join
@@ -435,8 +483,24 @@ module tb_regs;
 
     for (int which = 0; which < 3; which++) begin
       for (int step = 0; step < 90; step++) begin
-        reset_case(which, 1 + step % 4, step * CORE_HALF_PS, step % 3, step[2]);
+        reset_case(which, 1 + step % 4, step * CORE_HALF_PS, step % 3, step[2], 1'b0);
         cases++;
+      end
+    end
+
+    // Finer steps across the core end of the access
+    for (int which = 0; which < 3; which++) begin
+      for (int step = 0; step < 48; step++) begin
+        reset_case(which, 1 + step % 4, step * CORE_HALF_PS / 2, step % 3, step[3], 1'b1);
+        cases++;
+      end
+    end
+
+    for (int which = 0; which < 3; which++) begin
+      for (int stage = 0; stage < 4; stage++) begin
+        if (stage_hits[which][stage] == 0) begin
+          fail($sformatf("reset kind %0d never fell in core stage %0d", which, stage));
+        end
       end
     end
 
@@ -444,7 +508,8 @@ module tb_regs;
     repeat (4) @(posedge clk_reg);
     check_registers();
 
-    $display("tb_regs: %0d reset cases, %0d map writes, %0d errors", cases, write_count.size(), errors);
+    $display("tb_regs: %0d reset cases, %0d map writes, %0d core captures, %0d errors", cases,
+             write_count.size(), captures, errors);
     finished = 1'b1;
   end
 
