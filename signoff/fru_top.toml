@@ -38,6 +38,21 @@ scheme = "synchroniser"
 from = ["rail_good"]
 reason = "the PMIC's rail-good level is asynchronous to clk_core"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_toggle", "u_regs.ack_toggle"]
+reason = "request and acknowledge of the register port cross as toggles through two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_we", "u_regs.held_addr", "u_regs.held_wdata", "u_regs.core_rdata"]
+reason = "address, data and read data stay held until the far side has seen the toggle, and are copied there under its synchronised enable"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+reason = "each reset asserts asynchronously and is released through a two-flop reset synchroniser in each domain"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
