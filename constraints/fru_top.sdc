@@ -1,0 +1,146 @@
+# fru_top constraints (ps, fF); the mode comes from SIGNOFF_MODE, else "layout"
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode layout
+}
+if {$mode ni {func slice_off shift layout}} {
+  error "fru_top.sdc: unknown mode $mode"
+}
+
+# Clocks
+if {$mode eq "shift"} {
+  set core_period 10000.0
+  set reg_period 10000.0
+} else {
+  set core_period 740.7
+  set reg_period 5000.0
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM models come with a typical view only, so they get twice the margin
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# Register port crossings
+if {$mode ne "shift"} {
+  # Request and acknowledge cross as synchronised toggles, and the address, write data and
+  # read data stay held until the far side has seen the toggle. One core period bounds every
+  # wire of the crossing, and hold across it means nothing.
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core]
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
+  set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+}
+
+# Resets and rail control
+# Both resets assert asynchronously and release through a synchroniser in each domain, and
+# rail_good goes through a two-flop synchroniser. Each is held to one period of the clock that
+# receives it, which also bounds the reset gating of fab_tready and reg_ack within their
+# ports' budgets, and hold has no meaning for them.
+set asynchronous_inputs [get_ports {rst_core_n rst_reg_n rail_good}]
+foreach clock {clk_core clk_reg} period [list $core_period $reg_period] {
+  set_max_delay -ignore_clock_latency $period -from $asynchronous_inputs -to [get_clocks $clock]
+}
+set_false_path -hold -from $asynchronous_inputs
+
+# rail_off_req is a level that the PMIC samples on its own time, so it gets a bound from the
+# register instead of a budget.
+set_max_delay -ignore_clock_latency $core_period -to [get_ports rail_off_req]
+set_false_path -hold -to [get_ports rail_off_req]
+
+# Test inputs
+# The layout is timed as func with scan_en free, so that the scan paths get their hold repair
+switch $mode {
+  layout {
+    # test_mode is static, at 0 in functional use
+    set_case_analysis 0 [get_ports test_mode]
+    # scan_en changes only between shift and capture, so its tree is held to the shift period
+    set_max_delay 10000 -from [get_ports scan_en]
+  }
+  func {
+    # Functional mode holds the scan chains, clamp override and reset bypass out of the way
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  slice_off {
+    # Functional mode holds the scan chains, clamp override and reset bypass out of the way
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  shift {
+    # Scan shift: every flop takes its scan input, the clamps are open and the resets follow the pins
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+  }
+}
+
+# Clamps
+if {$mode eq "slice_off"} {
+  # Slices off: the sequencer's clamp register holds clamp_n, and with it every slice output,
+  # at 0. The flop stores the source's value, so a QN output reads 1.
+  set clamp_register [get_cells u_seq.clamp_hold_n*]
+  if {[llength $clamp_register] != 1} {
+    error "fru_top.sdc: expected one clamp register u_seq.clamp_hold_n, found [llength $clamp_register]"
+  }
+  foreach output [get_pins -of_objects $clamp_register -filter "direction == output"] {
+    set_case_analysis [expr {[get_property $output lib_pin_name] eq "QN" ? 1 : 0}] $output
+  }
+}
+
+# Port drive and load
+# Timing views are written without drivers, so that no driver's delay enters the model's arcs
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Port budgets, from the mean clock arrival at each port's registers
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk_core]
+set reg_reference [at_mean_arrival clk_reg]
+
+# Fabric port; fab_tready answers within the fabric's own budget
+set fabric_inputs [get_ports {fab_tvalid fab_tdata[*] fab_tuser[*] fab_tlast}]
+set_input_delay {*}$core_reference -max 300 $fabric_inputs
+set_input_delay {*}$core_reference -min 0 $fabric_inputs
+set_output_delay {*}$core_reference -max 300 [get_ports fab_tready]
+set_output_delay {*}$core_reference -min 0 [get_ports fab_tready]
+
+# Display port; disp_ready comes back within the display pipe's budget
+set display_outputs [get_ports {disp_valid disp_data[*] disp_sof disp_eol disp_eye}]
+set_output_delay {*}$core_reference -max 330 $display_outputs
+set_output_delay {*}$core_reference -min 0 $display_outputs
+set_input_delay {*}$core_reference -max 330 [get_ports disp_ready]
+set_input_delay {*}$core_reference -min 0 [get_ports disp_ready]
+
+# Register port
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg_reference -max 2250 $register_inputs
+set_input_delay {*}$reg_reference -min 0 $register_inputs
+set_output_delay {*}$reg_reference -max 2250 $register_outputs
+set_output_delay {*}$reg_reference -min 0 $register_outputs
+
+# Test port
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_budget [expr {0.1 * $core_period}]
+set_input_delay {*}$core_reference -max $test_budget $test_inputs
+set_input_delay {*}$core_reference -min 0 $test_inputs
+set_output_delay {*}$core_reference -max $test_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
+
+# Outside shift, scan data moves only while scan_en is 1, which no functional mode has, so
+# the scan ports are held to the shift period
+if {$mode ne "shift"} {
+  set_max_delay 10000 -from [get_ports {scan_in[*]}]
+  set_max_delay 10000 -to [get_ports {scan_out[*]}]
+}
