@@ -29,9 +29,9 @@ name = "fakeram7_256x256"
 
 [[macro]]
 name = "fru_slice"
-lef = "build/fru_slice/views/fru_slice.lef"
+lef = "build/fru_slice/fru_slice.lef"
 gds = "build/fru_slice/final.gds"
-lib = { slow = "build/fru_slice/views/fru_slice_slow.lib", fast = "build/fru_slice/views/fru_slice_fast.lib", typical = "build/fru_slice/views/fru_slice_typical.lib" }
+lib = { slow = "build/fru_slice/fru_slice_slow.lib", fast = "build/fru_slice/fru_slice_fast.lib", typical = "build/fru_slice/fru_slice_typical.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
@@ -58,3 +58,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Ready signals, against the budgets of their ports
+[[timing.port]]
+name = "fab_tready"
+modes = ["func", "slice_off"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "disp_ready"
+modes = ["func", "slice_off"]
+input_ns = [0.0, 0.33]
+
+# Test ports take 10% of the period; every port is driven and loaded alike
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.074]
+output_ns = [0.0, 0.074]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
