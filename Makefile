@@ -148,3 +148,39 @@ check-floorplan-bad: $(fru_slice_PLACED_DEF)
 	    > build/flow/bad_floorplan/check.log 2>&1; then \
 	  echo "check_floorplan passed a spoiled floorplan"; exit 1; \
 	else grep FAIL build/flow/bad_floorplan/check.log; echo "check_floorplan failed the spoiled floorplan, as it must"; fi
+
+# Verification
+UNIT_TESTS = $(sort $(wildcard tests/unit/*/run.sh))
+BENCH_RUNS = workload foveated edges power abort resets errors
+
+.PHONY: unit selftest bench
+unit:
+	set -e; for test in $(UNIT_TESTS); do echo "== $$test"; bash $$test; done
+
+selftest:
+	bash tb/run.sh selftest
+
+bench:
+	set -e; for run in $(BENCH_RUNS); do bash tb/run.sh $$run 1; done
+
+# Sign-off command: functional checks, and the early checks on each placed level
+SIGNOFF_FUNCTION = lock,design,bench,mutants
+
+.PHONY: signoff-function signoff-early check-slack
+signoff-function:
+	signoff run signoff/fru_slice.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function_fru_slice
+	signoff run signoff/fru_top.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function_fru_top
+
+signoff-early: $(fru_slice_PLACED_DEF) $(fru_top_PLACED_DEF)
+	signoff run signoff/fru_slice.toml --early $(fru_slice_PLACED_DEF) --out build/signoff/early_fru_slice
+	signoff run signoff/fru_top.toml --early $(fru_top_PLACED_DEF) --out build/signoff/early_fru_top
+
+check-slack: $(fru_slice_PLACED_DEF) $(fru_top_PLACED_DEF)
+	python3 scripts/check_placed_slack.py fru_slice build/fru_slice/place_report.txt
+	python3 scripts/check_placed_slack.py fru_top build/fru_top/place_report.txt
+
+# Continuous integration: everything above at full size, through placement
+.PHONY: ci
+CI_STEPS = unit selftest signoff-function flow check-slack check-floorplan check-floorplan-bad signoff-early
+ci:
+	set -e; for step in $(CI_STEPS); do $(MAKE) $$step; done

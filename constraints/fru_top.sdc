@@ -96,6 +96,19 @@ if {$mode eq "slice_off"} {
   }
 }
 
+# Output buffers
+# A display word is 240 bits and the buffers are 256 wide, so the top 16 data pins of each
+# buffer are tied low and carry no path.
+set unused_buffer_pins {}
+foreach buffer [get_cells -hierarchical * -filter "ref_name == fakeram7_256x256"] {
+  foreach pin [get_pins -of_objects $buffer] {
+    if {[regexp {^wd_in\[(24[0-9]|25[0-5])\]$} [get_property $pin lib_pin_name]]} {
+      lappend unused_buffer_pins $pin
+    }
+  }
+}
+set_case_analysis 0 $unused_buffer_pins
+
 # Port drive and load
 # Timing views are written without drivers, so that no driver's delay enters the model's arcs
 if {![info exists ::env(TIMING_VIEW)]} {
