@@ -105,9 +105,18 @@ module fru_slice
   logic [63:0]  head_data;
   logic         head_pop;
 
+  // Every unit resets from this register rather than the pin, so the reset
+  // tree has a whole cycle. The sequencer holds the pin low for 16 clocked
+  // cycles, so the extra cycle is not seen at the outputs.
+  logic         unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   fru_slice_in u_in (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .in_valid(in_valid),
     .in_kind(in_kind),
     .in_col(in_col),
@@ -138,7 +147,7 @@ module fru_slice
 
   fru_lb_arb u_arb (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .pix_valid(pix_valid),
     .pix_col(pix_col),
     .pix_last(pix_last),
@@ -214,7 +223,7 @@ module fru_slice
 
   fru_decim u_decim (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .issue(dec_issue),
     .issue_write(dec_write),
     .issue_last(dec_last),
@@ -237,7 +246,7 @@ module fru_slice
 
   fru_slice_ctl u_ctl (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .desc_valid(desc_valid),
     .desc_data(desc_data),
     .desc_ready(desc_ready),
@@ -276,7 +285,7 @@ module fru_slice
 
   // Idle once nothing is buffered or being written and no line is granted
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       idle <= 1'b0;
     end else begin
       idle <= in_empty && writer_idle && frame_idle && !busy;

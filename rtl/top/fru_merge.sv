@@ -52,7 +52,10 @@ module fru_merge
   localparam int WORD_BITS = 8 * PIXEL_BITS;
   localparam int LOW_BITS = WORD_BITS - SLICE_OUT_BITS;
 
-  // Return registers, the first at the slice edge and the second in the south band
+  // Return registers, the first at the slice edge and the second in the south
+  // band. They have no reset and no flush, so that neither net has to reach
+  // the slice edges. The clamps close in the first cycle of a core reset or an
+  // abort, so these stages empty themselves within two cycles.
   logic [SLICES-1:0]         valid_edge;
   logic [SLICE_OUT_BITS-1:0] data_edge [SLICES];
   logic [SLICES-1:0]         idle_edge;
@@ -60,27 +63,31 @@ module fru_merge
   logic [SLICE_OUT_BITS-1:0] data_band [SLICES];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_edge <= '0;
-      idle_edge <= '0;
-      slice_credit <= '0;
-      valid_band <= '0;
-      returned_idle <= '0;
-    end else begin
-      valid_edge <= flush ? '0 : slice_out_valid;
-      idle_edge <= slice_idle;
-      slice_credit <= slice_in_credit;
-      valid_band <= flush ? '0 : valid_edge;
-      returned_idle <= idle_edge;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    valid_edge <= slice_out_valid;
+    idle_edge <= slice_idle;
+    slice_credit <= slice_in_credit;
+    valid_band <= valid_edge;
+    returned_idle <= idle_edge;
     for (int s = 0; s < SLICES; s++) begin
       data_edge[s] <= slice_out_data[s*SLICE_OUT_BITS +: SLICE_OUT_BITS];
       data_band[s] <= data_edge[s];
     end
   end
+
+  // A beat that the edge stage took just before the clamps closed reaches the
+  // gathering in the cycle after the reset or flush, so it is dropped there
+  logic              return_clear;
+  logic [SLICES-1:0] beat_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_clear <= 1'b1;
+    end else begin
+      return_clear <= flush;
+    end
+  end
+
+  assign beat_valid = valid_band & {SLICES{~return_clear}};
 
   // Slot state
   logic [SLICES-1:0] granted [2];
@@ -106,7 +113,7 @@ module fru_merge
   logic [WORD_BITS-1:0]       word [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_gather
-    assign final_beat[s] = valid_band[s] & (beat_count[s] == BEAT_COUNT_BITS'(BEATS - 1));
+    assign final_beat[s] = beat_valid[s] & (beat_count[s] == BEAT_COUNT_BITS'(BEATS - 1));
     assign line_end[s] = win[s] & (word_index[s] == 7'd127);
 
     // Two slices share each buffer and the even one writes first. The odd
@@ -149,7 +156,7 @@ module fru_merge
         word_index[s] <= '0;
         write_slot[s] <= start_slot;
       end else begin
-        if (valid_band[s]) begin
+        if (beat_valid[s]) begin
           beat_count[s] <= final_beat[s] ? '0 : beat_count[s] + BEAT_COUNT_BITS'(1);
         end
         if (win[s]) begin
@@ -162,7 +169,7 @@ module fru_merge
     end
 
     always_ff @(posedge clk) begin
-      if (valid_band[s] && !final_beat[s]) begin
+      if (beat_valid[s] && !final_beat[s]) begin
         low_part[s] <= {data_band[s], low_part[s][LOW_BITS-1:SLICE_OUT_BITS]};
       end
     end
@@ -209,18 +216,22 @@ module fru_merge
     if (!rst_n) begin
       grant_slot <= '0;
       grant_west <= '0;
-      line_grant <= '0;
     end else if (flush) begin
       for (int s = 0; s < SLICES; s++) begin
         grant_slot[s] <= start_slot;
       end
       grant_west <= '0;
-      line_grant <= '0;
     end else begin
       grant_slot <= grant_slot ^ grant_now;
       grant_west <= grant_now;
-      line_grant <= grant_west;
     end
+  end
+
+  // The grant register at each slice pin has no reset and no flush either. A
+  // grant that is still on its way at a core reset or an abort arrives after
+  // the slice clock has stopped, so the slice never takes it.
+  always_ff @(posedge clk) begin
+    line_grant <= grant_west;
   end
 
   // Frame queue

@@ -18,7 +18,7 @@ module fru_seq (
   output logic [2:0]  power_state,
   output logic        rail_off_req,
   output logic        clamp_n,
-  output logic        slice_rst_n,
+  output logic [3:0]  slice_rst_n,
   output logic        slice_clock_enable,
   output logic        slice_run,
   output logic        seq_admit,
@@ -35,8 +35,10 @@ module fru_seq (
   localparam logic [2:0] STATE_ON = 3'd4;
   localparam logic [2:0] STATE_DRAINING = 3'd5;
 
-  // Start-up steps, counted from the entry into state 3
-  localparam logic [4:0] STEP_RESET_RELEASE = 5'd16;
+  // Start-up steps, counted from the entry into state 3. The hold register for
+  // the slice resets is released a step early because the per-slice copies
+  // add a cycle, so the slice pins still see 16 cycles of reset.
+  localparam logic [4:0] STEP_RESET_RELEASE = 5'd15;
   localparam logic [4:0] STEP_CLAMP_RELEASE = 5'd17;
   localparam logic [4:0] STEP_FLUSH = 5'd19;
   localparam logic [4:0] STEP_REPLAY = 5'd20;
@@ -193,9 +195,19 @@ module fru_seq (
     end
   end
 
+  // Slice resets, one register per slice, placed beside the slice. Each copies
+  // the hold register with no logic between, so the wire across the die has a
+  // cycle to itself. A copy falls a cycle after the hold register, when the
+  // slice clock has already stopped.
+  logic [3:0] slice_reset_n;
+
+  always_ff @(posedge clk) begin
+    slice_reset_n <= {4{slice_reset_hold_n}};
+  end
+
   // Test mode opens the clamps and releases the slice resets
   assign clamp_n = clamp_hold_n | test_mode;
-  assign slice_rst_n = slice_reset_hold_n | test_mode;
+  assign slice_rst_n = slice_reset_n | {4{test_mode}};
   assign power_state = state;
 
 endmodule

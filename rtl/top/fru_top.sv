@@ -79,7 +79,7 @@ module fru_top
   logic [23:0] drain_timeout;
   logic [2:0]  power_state;
   logic        clamp_n;
-  logic        slice_rst_n;
+  logic [3:0]  slice_rst_n;
   logic        slice_clock_enable;
   logic        slice_run;
   logic        seq_admit;
@@ -353,7 +353,7 @@ module fru_top
 
   fru_slice u_slice_0 (
     .clk(slice_clk[0]),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[0]),
     .in_valid(slice_in_valid[0]),
     .in_kind(slice_in_kind[2:0]),
     .in_col(slice_in_col[3:0]),
@@ -388,7 +388,7 @@ module fru_top
 
   fru_slice u_slice_1 (
     .clk(slice_clk[1]),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[1]),
     .in_valid(slice_in_valid[1]),
     .in_kind(slice_in_kind[5:3]),
     .in_col(slice_in_col[7:4]),
@@ -423,7 +423,7 @@ module fru_top
 
   fru_slice u_slice_2 (
     .clk(slice_clk[2]),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[2]),
     .in_valid(slice_in_valid[2]),
     .in_kind(slice_in_kind[8:6]),
     .in_col(slice_in_col[11:8]),
@@ -458,7 +458,7 @@ module fru_top
 
   fru_slice u_slice_3 (
     .clk(slice_clk[3]),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[3]),
     .in_valid(slice_in_valid[3]),
     .in_kind(slice_in_kind[11:9]),
     .in_col(slice_in_col[15:12]),

@@ -321,6 +321,9 @@ module tb_out;
   task automatic power_up();
     for (int s = 0; s < SLICES; s++) begin
       next_slice_line[s] = next_line_base;
+      if (u_merge.beat_count[s] != '0) begin
+        fail($sformatf("slice %0d has a beat from before the abort or reset in its word", s));
+      end
     end
     @(posedge clk);
     clamp_n <= 1'b1;

@@ -23,7 +23,7 @@ module tb_seq;
   logic [2:0]  power_state;
   logic        rail_off_req;
   logic        clamp_n;
-  logic        slice_rst_n;
+  logic [3:0]  slice_rst_n;
   logic        slice_clock_enable;
   logic        slice_run;
   logic        seq_admit;
@@ -110,6 +110,7 @@ module tb_seq;
   logic rail_seen_low = 1'b0;
   logic last_clamp_n = 1'b0;
   logic last_slice_rst_n = 1'b0;
+  logic last_abort_pulse = 1'b0;
   logic last_clock_enable = 1'b0;
   int clock_on_cycle = 0;
   int reset_release_cycle = 0;
@@ -127,10 +128,14 @@ module tb_seq;
       if (clamp_n && !(power_state inside {3'd3, 3'd4, 3'd5})) begin
         fail($sformatf("clamps open in state %0d", power_state));
       end
-      if (!slice_rst_n && clamp_n) begin
+      if (slice_rst_n != 4'h0 && slice_rst_n != 4'hF) begin
+        fail($sformatf("slice resets differ (%b)", slice_rst_n));
+      end
+      if (slice_rst_n != 4'hF && clamp_n) begin
         fail("clamps open while the slices are in reset");
       end
-      if (slice_rst_n && !slice_clock_enable) begin
+      // The slice resets follow the clock stop by a cycle
+      if (slice_rst_n != 4'h0 && !slice_clock_enable && !last_clock_enable) begin
         fail("slices out of reset with their clocks stopped");
       end
       if (!rail_off_req && !(power_state inside {3'd2, 3'd3, 3'd4, 3'd5})) begin
@@ -154,7 +159,7 @@ module tb_seq;
       if (slice_clock_enable && !last_clock_enable) begin
         clock_on_cycle <= cycle;
       end
-      if (slice_rst_n && !last_slice_rst_n) begin
+      if (slice_rst_n == 4'hF && !last_slice_rst_n) begin
         reset_release_cycle <= cycle;
         if (cycle - clock_on_cycle < 17) begin
           fail($sformatf("slice reset held for %0d clocked cycles", cycle - clock_on_cycle));
@@ -163,7 +168,7 @@ module tb_seq;
       if (clamp_n && !last_clamp_n) begin
         powerups <= powerups + 1;
         clamp_release_cycle <= cycle;
-        if (!slice_rst_n || reset_release_cycle >= cycle) begin
+        if (slice_rst_n != 4'hF || reset_release_cycle >= cycle) begin
           fail("clamps released before the slice reset");
         end
       end
@@ -191,9 +196,12 @@ module tb_seq;
         if (!seq_flush || !return_flush) begin
           fail("abort without a flush");
         end
-        if (clamp_n || slice_rst_n || slice_clock_enable || !rail_off_req || power_state != 3'd0) begin
+        if (clamp_n || slice_clock_enable || !rail_off_req || power_state != 3'd0) begin
           fail("abort left a slice control on");
         end
+      end
+      if (last_abort_pulse && slice_rst_n != 4'h0) begin
+        fail("slices out of reset a cycle after an abort");
       end
     end
     if (!rst_n) begin
@@ -202,7 +210,8 @@ module tb_seq;
     last_rail_off_req <= rail_off_req;
     rail_seen_low <= rail_off_req & (rail_seen_low | (rail_low_cycles >= 2));
     last_clamp_n <= clamp_n;
-    last_slice_rst_n <= slice_rst_n;
+    last_slice_rst_n <= slice_rst_n == 4'hF;
+    last_abort_pulse <= abort_pulse;
     last_clock_enable <= slice_clock_enable;
   end
 
@@ -262,7 +271,7 @@ module tb_seq;
     @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
-    if (power_state != 3'd0 || !rail_off_req || clamp_n || slice_rst_n) begin
+    if (power_state != 3'd0 || !rail_off_req || clamp_n || slice_rst_n != 4'h0) begin
       fail("reset state");
     end
 
@@ -345,7 +354,7 @@ module tb_seq;
     rst_n <= 1'b0;
     fov_enable <= 1'b0;
     repeat (3) @(posedge clk);
-    if (power_state != 3'd0 || !rail_off_req || clamp_n || slice_clock_enable) begin
+    if (power_state != 3'd0 || !rail_off_req || clamp_n || slice_clock_enable || slice_rst_n != 4'h0) begin
       fail("core reset left the slices powered");
     end
     rst_n <= 1'b1;
@@ -357,13 +366,13 @@ module tb_seq;
     test_mode <= 1'b1;
     @(posedge clk);
     #(100);
-    if (!clamp_n || !slice_rst_n) begin
+    if (!clamp_n || slice_rst_n != 4'hF) begin
       fail("test mode left the slices clamped or in reset");
     end
     test_mode <= 1'b0;
     @(posedge clk);
     #(100);
-    if (clamp_n || slice_rst_n) begin
+    if (clamp_n || slice_rst_n != 4'h0) begin
       fail("test mode remained after it fell");
     end
 
