@@ -48,6 +48,19 @@ switch $mode {
   }
 }
 
+# Line buffers
+# Each 32-bit pixel slot in a line-buffer word holds a 30-bit pixel, so its top two data
+# pins are tied low and carry no path.
+set unused_buffer_pins {}
+foreach bank [get_cells -hierarchical * -filter "ref_name =~ fakeram_256x*"] {
+  foreach pin [get_pins -of_objects $bank] {
+    if {[regexp {^wd_in\[([0-9]+)\]$} [get_property $pin lib_pin_name] -> bit] && $bit % 32 >= 30} {
+      lappend unused_buffer_pins $pin
+    }
+  }
+}
+set_case_analysis 0 $unused_buffer_pins
+
 # Port drive and load
 # Timing views are written without drivers, so that no driver's delay enters the model's arcs
 set data_inputs [all_inputs -no_clocks]
