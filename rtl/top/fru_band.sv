@@ -208,17 +208,28 @@ module fru_band
       row_a_rate_msb <= row_b_rate_msb;
     end
 
+    // Strips are written through constant slices. A variable slice here became
+    // a shift by a negative amount in a netlist written back to Verilog, which
+    // the simulator misread.
     if (tile_advance) begin
       row_b_rate_lsb <= row_c_rate_lsb;
       row_b_rate_msb <= row_c_rate_msb;
     end else if (tag_valid[READ_LATENCY-1] && tag_into_b[READ_LATENCY-1]) begin
-      row_b_rate_lsb[16*tag_strip[READ_LATENCY-1] +: 16] <= read_lsb;
-      row_b_rate_msb[16*tag_strip[READ_LATENCY-1] +: 16] <= read_msb;
+      for (int strip = 0; strip < SLICES; strip++) begin
+        if (tag_strip[READ_LATENCY-1] == 2'(strip)) begin
+          row_b_rate_lsb[16*strip +: 16] <= read_lsb;
+          row_b_rate_msb[16*strip +: 16] <= read_msb;
+        end
+      end
     end
 
     if (tag_valid[READ_LATENCY-1] && !tag_into_b[READ_LATENCY-1]) begin
-      row_c_rate_lsb[16*tag_strip[READ_LATENCY-1] +: 16] <= read_lsb;
-      row_c_rate_msb[16*tag_strip[READ_LATENCY-1] +: 16] <= read_msb;
+      for (int strip = 0; strip < SLICES; strip++) begin
+        if (tag_strip[READ_LATENCY-1] == 2'(strip)) begin
+          row_c_rate_lsb[16*strip +: 16] <= read_lsb;
+          row_c_rate_msb[16*strip +: 16] <= read_msb;
+        end
+      end
     end
   end
 
