@@ -1,6 +1,7 @@
 # Ankara-FRU: synthesis and layout of fru_slice and fru_top
 
 include tools/tools.mk
+include tools/equiv.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SHELL = bash
@@ -181,6 +182,6 @@ check-slack: $(fru_slice_PLACED_DEF) $(fru_top_PLACED_DEF)
 
 # Continuous integration: everything above at full size, through placement
 .PHONY: ci
-CI_STEPS = unit selftest signoff-function flow check-slack check-floorplan check-floorplan-bad signoff-early
+CI_STEPS = unit selftest signoff-function flow equiv-slice equiv-top check-slack check-floorplan check-floorplan-bad signoff-early
 ci:
 	set -e; for step in $(CI_STEPS); do $(MAKE) $$step; done
