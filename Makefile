@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SHELL = bash
@@ -182,6 +183,6 @@ check-slack: $(fru_slice_PLACED_DEF) $(fru_top_PLACED_DEF)
 
 # Continuous integration: everything above at full size, through placement
 .PHONY: ci
-CI_STEPS = unit selftest signoff-function flow equiv-slice equiv-top check-slack check-floorplan check-floorplan-bad signoff-early
+CI_STEPS = unit selftest bench-four-state signoff-function flow equiv-slice equiv-top check-slack check-floorplan check-floorplan-bad signoff-early
 ci:
 	set -e; for step in $(CI_STEPS); do $(MAKE) $$step; done
