@@ -424,9 +424,11 @@ clock must then stay close to that mean, within 5% of the period (37 ps) or
 The inside figure is the period less the outside budget and the 22 ps setup
 uncertainty. The specification gives the fabric and display budgets in one
 direction only, so ``fab_tready`` and ``disp_ready`` take the budget of their
-own port (Ankara-FRU design review, P4). The reset gating of ``fab_tready``
-crosses from the west edge to the middle of the north edge, about 740 um. Its
-bound of 740.7 - 300 = 440 ps means that a reset blocks the transfer at every
+own port (Ankara-FRU design review, P4). The reset gating of ``fab_tready`` is a
+pin-to-pin path, so ``rst_core_n`` is placed on the north edge beside the
+fabric port rather than on the west edge with the other control pins: from the
+west edge the path was about 740 um and missed its bound by 130 ps at the
+first placement. Its bound of 740.7 - 300 = 440 ps means that a reset blocks the transfer at every
 edge that comes one period or more after it falls (Ankara-FRU design review,
 P3).
 
@@ -480,7 +482,9 @@ Floorplan
 
 The die is a strip of about 6:1, with the four slices in one row, a top band
 along each long edge and the west end. The fabric port is on the north edge,
-the display port on the south edge and everything else on the west edge.
+the display port on the south edge and everything else on the west edge,
+except ``rst_core_n``, which sits beside the fabric port because it gates
+``fab_tready`` within 440 ps.
 
 ::
 
@@ -725,9 +729,9 @@ the measured paths once the levels are routed.
    * - clamp enable to the farthest clamp (about 1,100 um)
      - 718.7 ps
      - about 450 ps of wire (estimate)
-   * - ``rst_core_n`` to ``fab_tready`` (about 740 um)
+   * - ``rst_core_n`` to ``fab_tready`` (pins side by side)
      - 440 ps
-     - about 300 ps of wire (estimate)
+     - a few buffers
    * - fabric to the farthest line-buffer write
      - 6 cycles
      - 6 cycles (see Write latency)
