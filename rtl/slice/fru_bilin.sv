@@ -46,25 +46,29 @@ module fru_bilin #(
     assign column[13*c +: 13] = blend;
   end
 
-  // horizontal: column m0 in columns[38:0], m1 in columns[77:39]
+  // Horizontal: column m0 in columns[38:0], m1 in columns[77:39]. With an
+  // even number of lanes an even lane sits on an even pixel, so its fraction
+  // is even and the low bit is not stored.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam int FRACTION_LOW = ((LANES % 2 == 0) && (l % 2 == 0)) ? 1 : 0;
+
     for (genvar c = 0; c < 3; c++) begin : g_colour
-      logic signed [13:0] step;
-      logic [12:0]        west;
-      logic [2:0]         fraction;
-      logic signed [16:0] product;
-      logic [12:0]        west_delayed;
-      logic [16:0]        total;
-      logic [9:0]         level;
+      logic signed [13:0]    step;
+      logic [12:0]           west;
+      logic [2:FRACTION_LOW] fraction;
+      logic signed [16:0]    product;
+      logic [12:0]           west_delayed;
+      logic [16:0]           total;
+      logic [9:0]            level;
 
       always_ff @(posedge clk) begin
         step <= $signed({1'b0, columns[39 + 13*c +: 13]}) - $signed({1'b0, columns[13*c +: 13]});
         west <= columns[13*c +: 13];
-        fraction <= frac_x[3*l +: 3];
+        fraction <= frac_x[3*l + 2 : 3*l + FRACTION_LOW];
       end
 
       always_ff @(posedge clk) begin
-        product <= step * $signed({1'b0, fraction});
+        product <= step * $signed({1'b0, 3'(fraction) << FRACTION_LOW});
         west_delayed <= west;
       end
 

@@ -103,10 +103,6 @@ module fru_slice_ctl
     endcase
   endfunction
 
-  function automatic logic [2:0] next_bank(input logic [2:0] bank);
-    next_bank = (bank == 3'd5) ? 3'd0 : bank + 3'd1;
-  endfunction
-
   // Weight of one band edge at distance d: B - d inside the band, else 0
   function automatic logic [5:0] edge_weight(input logic flag, input logic [5:0] distance,
                                              input logic [5:0] band, input logic [5:0] outside);
@@ -289,21 +285,22 @@ module fru_slice_ctl
   // Row base K of every unit, in that unit's own coarse rows. It steps a
   // clock after the last read of a tile row's last line, while the current
   // descriptor still holds that tile row, and it clears at the end of a
-  // frame.
-  logic [12:0] row_base [UNITS];
-  logic [12:0] unit_base [32];
+  // frame. K steps by whole tiles of 16 rows or more, so its low four bits
+  // are always 0 and only the upper bits are stored.
+  logic [12:4] row_base [UNITS];
+  logic [12:4] unit_base [32];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int unit = 0; unit < UNITS; unit++) begin
-        row_base[unit] <= 13'd0;
+        row_base[unit] <= '0;
       end
     end else if (row_done) begin
       for (int unit = 0; unit < UNITS; unit++) begin
         if (row_done_frame) begin
-          row_base[unit] <= 13'd0;
+          row_base[unit] <= '0;
         end else begin
-          row_base[unit] <= row_base[unit] + (13'd64 >> rate_shift(unit_rate[unit]));
+          row_base[unit] <= row_base[unit] + (9'd4 >> rate_shift(unit_rate[unit]));
         end
       end
     end
@@ -311,7 +308,7 @@ module fru_slice_ctl
 
   always_comb begin
     for (int unit = 0; unit < 32; unit++) begin
-      unit_base[unit] = (unit < UNITS) ? row_base[unit] : 13'd0;
+      unit_base[unit] = (unit < UNITS) ? row_base[unit] : '0;
     end
   end
 
@@ -325,7 +322,6 @@ module fru_slice_ctl
     logic        row_end;
     logic        frame_end;
     logic [11:0] bank;
-    logic [11:0] dbank;
     logic [3:0]  cbank;
     logic [12:0] need;
     logic [12:0] keep;
@@ -344,17 +340,18 @@ module fru_slice_ctl
   logic        s1_north;
   logic        s1_south;
   logic        s1_wait;
-  logic [12:0] s1_base;
+  logic [12:4] s1_base;
 
   logic [4:0]  s2_unit;
   logic        s2_row_end;
   logic        s2_last;
   logic [1:0]  s2_shift;
   logic        s2_wait;
-  logic [12:0] s2_base;
-  logic [12:0] s2_base_above;
-  logic [6:0]  s2_row [4];
-  logic [5:0]  s2_coarse0;
+  logic [12:4] s2_base;
+  logic [12:4] s2_base_above;
+  logic [5:0]  s2_first_row;
+  logic [6:0]  s2_row [1:3];
+  logic [4:0]  s2_coarse0;
   logic [5:0]  s2_coarse1;
   logic [6:0]  s2_need;
   logic [6:0]  s2_next_centre;
@@ -366,7 +363,7 @@ module fru_slice_ctl
   logic        s3_last;
   logic [1:0]  s3_shift;
   logic        s3_wait;
-  logic [12:0] s3_row [6];
+  logic [12:0] s3_row [4];
   logic [11:0] s3_coarse [2];
   logic [12:0] s3_need;
   logic [12:0] s3_keep;
@@ -378,8 +375,8 @@ module fru_slice_ctl
   logic        s4_last;
   logic [1:0]  s4_shift;
   logic        s4_wait;
-  logic [4:0]  s4_row_digits [6];
-  logic        s4_row_odd [6];
+  logic [4:0]  s4_row_digits [4];
+  logic        s4_row_odd [4];
   logic [4:0]  s4_coarse_digits [2];
   logic [12:0] s4_need;
   logic [12:0] s4_keep;
@@ -465,9 +462,13 @@ module fru_slice_ctl
     s2_shift <= s1_shift;
     s2_wait <= s1_wait;
     s2_base <= s1_base;
-    s2_base_above <= s1_base - 13'd1;
-    s2_row <= s1_row;
-    s2_coarse0 <= s1_centre >> 1;
+    // K - 1 always ends in four ones, and the first tap row stays below 64
+    s2_base_above <= s1_base - 9'd1;
+    s2_first_row <= s1_row[0][5:0];
+    for (int t = 1; t < 4; t++) begin
+      s2_row[t] <= s1_row[t];
+    end
+    s2_coarse0 <= s1_centre[5:1];
     s2_coarse1 <= s1_coarse1;
     if ((s1_unit != 5'd0) && (s1_coarse_need > s1_row[3])) begin
       s2_need <= s1_coarse_need;
@@ -496,26 +497,31 @@ module fru_slice_ctl
   end
 
   // stage 3: global rows; the row kept is the next line's centre row less one
+  logic [12:0] s2_base_row;
+  logic [12:0] s2_base_above_row;
+
+  assign s2_base_row = {s2_base, 4'h0};
+  assign s2_base_above_row = {s2_base_above, 4'hf};
+
   always_ff @(posedge clk) begin
     s3_unit <= s2_unit;
     s3_row_end <= s2_row_end;
     s3_last <= s2_last;
     s3_shift <= s2_shift;
     s3_wait <= s2_wait;
-    for (int t = 0; t < 4; t++) begin
-      s3_row[t] <= s2_base_above + 13'(s2_row[t]);
+    s3_row[0] <= s2_base_above_row + 13'(s2_first_row);
+    for (int t = 1; t < 4; t++) begin
+      s3_row[t] <= s2_base_above_row + 13'(s2_row[t]);
     end
-    s3_row[4] <= s2_base + 13'({s2_coarse0, 1'b0});
-    s3_row[5] <= s2_base + 13'({s2_coarse1, 1'b0});
-    s3_coarse[0] <= s2_base[12:1] + 12'(s2_coarse0);
-    s3_coarse[1] <= s2_base[12:1] + 12'(s2_coarse1);
-    s3_need <= s2_base + 13'(s2_need);
+    s3_coarse[0] <= s2_base_row[12:1] + 12'(s2_coarse0);
+    s3_coarse[1] <= s2_base_row[12:1] + 12'(s2_coarse1);
+    s3_need <= s2_base_row + 13'(s2_need);
     if (s2_last) begin
       s3_keep <= 13'h1fff;
-    end else if ((s2_base == 13'd0) && (s2_next_centre == 7'd0)) begin
+    end else if ((s2_base == '0) && (s2_next_centre == 7'd0)) begin
       s3_keep <= 13'd0;
     end else begin
-      s3_keep <= s2_base_above + 13'(s2_next_centre);
+      s3_keep <= s2_base_above_row + 13'(s2_next_centre);
     end
     s3_phase <= s2_phase;
     s3_frac <= s2_frac;
@@ -528,7 +534,7 @@ module fru_slice_ctl
     s4_last <= s3_last;
     s4_shift <= s3_shift;
     s4_wait <= s3_wait;
-    for (int r = 0; r < 6; r++) begin
+    for (int r = 0; r < 4; r++) begin
       s4_row_digits[r] <= digit_sum(s3_row[r]);
       s4_row_odd[r] <= s3_row[r][0];
     end
@@ -557,10 +563,6 @@ module fru_slice_ctl
     for (int t = 0; t < 4; t++) begin
       setup_result.bank[3*t +: 3] = mod6(s4_row_odd[t], s4_row_digits[t]);
     end
-    setup_result.dbank[2:0] = mod6(s4_row_odd[4], s4_row_digits[4]);
-    setup_result.dbank[5:3] = next_bank(mod6(s4_row_odd[4], s4_row_digits[4]));
-    setup_result.dbank[8:6] = mod6(s4_row_odd[5], s4_row_digits[5]);
-    setup_result.dbank[11:9] = next_bank(mod6(s4_row_odd[5], s4_row_digits[5]));
     setup_result.cbank[1:0] = mod3(s4_coarse_digits[0]);
     setup_result.cbank[3:2] = mod3(s4_coarse_digits[1]);
     setup_result.need = s4_need;
@@ -614,7 +616,6 @@ module fru_slice_ctl
   logic        cur_wait;
   logic        cur_single;
   logic [2:0]  cur_bank [4];
-  logic [2:0]  cur_dbank [4];
   logic [1:0]  cur_cbank [2];
   logic [12:0] cur_need;
   logic [12:0] cur_keep;
@@ -638,7 +639,6 @@ module fru_slice_ctl
   logic        request_last;
   logic [12:0] request_keep;
   logic [2:0]  request_bank [4];
-  logic [2:0]  request_dbank [4];
   logic [1:0]  request_cbank [2];
   logic [1:0]  request_phase;
   logic [2:0]  request_frac;
@@ -721,7 +721,6 @@ module fru_slice_ctl
       cur_frame_end <= slot_first.frame_end;
       for (int t = 0; t < 4; t++) begin
         cur_bank[t] <= slot_first.bank[3*t +: 3];
-        cur_dbank[t] <= slot_first.dbank[3*t +: 3];
       end
       for (int j = 0; j < 2; j++) begin
         cur_cbank[j] <= slot_first.cbank[2*j +: 2];
@@ -753,7 +752,6 @@ module fru_slice_ctl
       request_unit <= cur_unit;
       rd_addr <= {4'(cur_unit - 5'd1), cur_word};
       request_bank <= cur_bank;
-      request_dbank <= cur_dbank;
       request_cbank <= cur_cbank;
       request_phase <= cur_phase;
       request_frac <= cur_frac;
@@ -840,7 +838,7 @@ module fru_slice_ctl
   logic [2:0]  halo_valid;
   logic        halo_east;
   logic [2:0]  halo_bank [4];
-  logic [2:0]  halo_dbank [4];
+  logic [1:0]  halo_cbank [2];
   logic [1:0]  halo_phase [3];
   logic [2:0]  halo_frac [3];
   logic        halo_single [3];
@@ -861,7 +859,7 @@ module fru_slice_ctl
     if (request_take && (request_kind != ITEM_WORD)) begin
       halo_east <= (request_kind == ITEM_EAST);
       halo_bank <= request_bank;
-      halo_dbank <= request_dbank;
+      halo_cbank <= request_cbank;
       halo_phase[0] <= request_phase;
       halo_frac[0] <= request_frac;
       halo_single[0] <= (request_kind == ITEM_WEST);
@@ -874,7 +872,8 @@ module fru_slice_ctl
     halo_single[2] <= halo_single[1];
   end
 
-  // pick the slots
+  // Pick the slots. Own rows 2h and 2h+1 of coarser row h sit in slots
+  // 2(h mod 3) and 2(h mod 3)+1, so the coarser bank also names the pair.
   always_ff @(posedge clk) begin
     if (halo_valid[0]) begin
       for (int t = 0; t < 4; t++) begin
@@ -883,7 +882,7 @@ module fru_slice_ctl
         end else begin
           halo_row[t] <= {west_slot[halo_bank[t]], west_slot[halo_bank[t]]};
         end
-        halo_pair[t] <= east_slot[halo_dbank[t]];
+        halo_pair[t] <= east_slot[{halo_cbank[t/2], 1'(t % 2)}];
       end
     end
   end
@@ -1146,7 +1145,7 @@ module fru_slice_ctl
   logic [1:0] lane_phase [LANES];
   logic [5:0] lane_weight [LANES];
   logic       blend_last;
-  logic [1:0] blend_west_pair;
+  logic       blend_west_pair;
   logic [1:0] blend_east_pair;
 
   always_comb begin
@@ -1181,7 +1180,7 @@ module fru_slice_ctl
 
     // bilinear neighbours m0 and m1; m1 clamps in the tile's last coarser column
     blend_last = ((lane_u[0] | low_mask | (low_mask + 6'd1)) == 6'd63);
-    blend_west_pair = {1'b0, window_odd};
+    blend_west_pair = window_odd;
     if (blend_last && !column_now.join_east) begin
       blend_east_pair = {1'b0, window_odd};
     end else begin
@@ -1218,11 +1217,8 @@ module fru_slice_ctl
   logic [5:0] beat_need;
   logic [5:0] beat_distance;
   logic [3:0] beat_slot [3];
-  logic [2:0] beat_tap [LANES][4];
-  logic [1:0] beat_blend_west;
+  logic       beat_blend_west;
   logic [1:0] beat_blend_east;
-  logic [2:0] beat_phase_x [LANES];
-  logic [1:0] beat_phase [LANES];
   logic [5:0] beat_weight [LANES];
   logic [5:0] beat_vertical_weight;
   logic       beat_end;
@@ -1255,11 +1251,8 @@ module fru_slice_ctl
       for (int k = 0; k < 3; k++) begin
         beat_slot[k] <= window_pair[3:0] + 4'(k);
       end
-      beat_tap <= lane_tap;
       beat_blend_west <= blend_west_pair;
       beat_blend_east <= blend_east_pair;
-      beat_phase_x <= lane_phase_x;
-      beat_phase <= lane_phase;
       beat_weight <= lane_weight;
       beat_vertical_weight <= column_now.vertical_weight;
       beat_end <= out_last && (out_column == 4'd15) && last_beat_of_column;
@@ -1270,11 +1263,8 @@ module fru_slice_ctl
   logic         window_valid;
   logic [122:0] window_data [3];
   logic [122:0] window_pick [4];
-  logic [2:0]   window_tap [LANES][4];
-  logic [1:0]   window_blend_west;
+  logic         window_blend_west;
   logic [1:0]   window_blend_east;
-  logic [2:0]   window_phase_x [LANES];
-  logic [1:0]   window_phase [LANES];
   logic [5:0]   window_weight [LANES];
   logic         window_end;
 
@@ -1290,11 +1280,8 @@ module fru_slice_ctl
     for (int k = 0; k < 3; k++) begin
       window_data[k] <= pair_buffer[beat_slot[k]];
     end
-    window_tap <= beat_tap;
     window_blend_west <= beat_blend_west;
     window_blend_east <= beat_blend_east;
-    window_phase_x <= beat_phase_x;
-    window_phase <= beat_phase;
     for (int l = 0; l < LANES; l++) begin
       if (beat_weight[l] > beat_vertical_weight) begin
         window_weight[l] <= beat_weight[l];
@@ -1312,13 +1299,60 @@ module fru_slice_ctl
     window_pick[3] = '0;
   end
 
+  // Lane fields through the beat, window and select stages. A tap can reach
+  // window column 4 or beyond only where t + l >= 3 (tap 0 gains one more at
+  // a west clamp), so the other taps keep two bits. With an even number of
+  // lanes an even lane sits on an even pixel, so its phases are even and
+  // their low bit is not stored.
+  logic [2:0]         window_tap [LANES][4];
+  logic [1:0]         window_phase [LANES];
+  logic [3*LANES-1:0] select_phase_x;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam int PHASE_LOW = ((LANES % 2 == 0) && (l % 2 == 0)) ? 1 : 0;
+
+    logic [2:PHASE_LOW] beat_phase_x;
+    logic [1:PHASE_LOW] beat_phase;
+    logic [2:PHASE_LOW] window_phase_x;
+    logic [1:PHASE_LOW] window_phase_bits;
+    logic [2:PHASE_LOW] select_phase_x_bits;
+
+    always_ff @(posedge clk) begin
+      if (beat_load) begin
+        beat_phase_x <= lane_phase_x[l][2:PHASE_LOW];
+        beat_phase <= lane_phase[l][1:PHASE_LOW];
+      end
+      window_phase_x <= beat_phase_x;
+      window_phase_bits <= beat_phase;
+      select_phase_x_bits <= window_phase_x;
+    end
+
+    assign window_phase[l] = 2'(window_phase_bits) << PHASE_LOW;
+    assign select_phase_x[3*l +: 3] = 3'(select_phase_x_bits) << PHASE_LOW;
+
+    for (genvar t = 0; t < 4; t++) begin : g_tap
+      localparam int TAP_BITS = (1 + t + l + ((t == 0) ? 1 : 0) > 3) ? 3 : 2;
+
+      logic [TAP_BITS-1:0] beat_tap;
+      logic [TAP_BITS-1:0] window_tap_bits;
+
+      always_ff @(posedge clk) begin
+        if (beat_load) begin
+          beat_tap <= lane_tap[l][t][TAP_BITS-1:0];
+        end
+        window_tap_bits <= beat_tap;
+      end
+
+      assign window_tap[l][t] = 3'(window_tap_bits);
+    end
+  end
+
   // Select stage
   logic [41:0]           window_column [8];
   logic                  select_valid;
   logic [168*LANES-1:0]  select_taps;
   logic [32*LANES-1:0]   select_coef;
   logic [77:0]           select_blend;
-  logic [3*LANES-1:0]    select_phase_x;
   logic [6*LANES-1:0]    select_weight;
   logic                  select_end;
 
@@ -1344,10 +1378,9 @@ module fru_slice_ctl
         select_taps[42*(4*l+t) +: 42] <= window_column[window_tap[l][t]];
       end
       select_coef[32*l +: 32] <= coef_active[32*window_phase[l] +: 32];
-      select_phase_x[3*l +: 3] <= window_phase_x[l];
       select_weight[6*l +: 6] <= window_weight[l];
     end
-    select_blend <= {window_pick[window_blend_east][122:84], window_pick[window_blend_west][122:84]};
+    select_blend <= {window_pick[window_blend_east][122:84], window_pick[2'(window_blend_west)][122:84]};
     select_end <= window_end;
   end
 
