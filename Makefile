@@ -64,7 +64,7 @@ build/$(1)/synth.v: build/$(1)/stamps/synth.digest
 # Floorplan: die, macros, pins, scan cells, taps and power grid
 build/$(1)/stamps/floorplan.digest: build/$(1)/synth.v $$($(1)_BLOCK_VIEWS) FORCE
 	$$(call digest,build/$(1)/synth.v $$($(1)_BLOCK_VIEWS) constraints/$(1).sdc flow/common.mk \
-	  flow/scan.tcl flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl))
+	  flow/pre_floorplan.tcl flow/scan.tcl flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl))
 
 build/$(1)/floorplan.def: build/$(1)/stamps/floorplan.digest
 	rm -rf build/$(1)/orfs

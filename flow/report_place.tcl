@@ -31,6 +31,8 @@ dict for {flavor count} $counts {
 }
 close $channel
 
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end \
+  -digits 1 >> $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} \
   -digits 1 >> $report
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> $report

@@ -134,6 +134,13 @@ proc free_scan_output {block name} {
   if {$net eq "NULL"} {
     return $bterm
   }
+  # A driver shared with other loads (synthesis ties many pins to one tie cell) stays,
+  # and only the port leaves its net
+  set other_loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $other_loads] > 0 || [llength [$net getBTerms]] > 1} {
+    $bterm disconnect
+    return $bterm
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue

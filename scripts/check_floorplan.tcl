@@ -16,7 +16,8 @@ set microns 1000.0
 
 # Targets
 # Slice: utilization, a top band over one SRAM row, pins on the north and south edges.
-# Top: slices in one row with narrow channels and no cell among them, pins on three edges.
+# Top: slices in one row with narrow channels and no cell among them, pins on three edges,
+# the core reset with the fabric port.
 dict set targets fru_slice {
   max_layer M6
   supply_pin_layers {M6}
@@ -28,7 +29,7 @@ dict set targets fru_top {
   max_layer M7
   supply_pin_layers {M9}
   most_channel 12.0
-  edges {north {fab_*} south {disp_*} west {*}}
+  edges {north {fab_* rst_core_n} south {disp_*} west {*}}
 }
 set target [dict get $targets $level]
 set least_channel 14.0

@@ -18,7 +18,7 @@ export SLICE_TOP_BAND = 14
 export SLICE_SRAM_CHANNEL = 16
 export SLICE_ROW_END = 8
 export MAX_ROUTING_LAYER = M6
-export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/size.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 

@@ -20,7 +20,7 @@ export TOP_SLICE_CHANNEL = 12
 export TOP_CORE_MARGIN = 1.08
 export TOP_SRAM_CHANNEL = 16
 export MAX_ROUTING_LAYER = M7
-export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/size.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 

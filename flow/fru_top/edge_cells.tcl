@@ -1,8 +1,10 @@
 # Slice edges, before global placement. The clamp on each slice output and the top flop right
-# behind it, the flop that alone drives a south input and the slice's clock gate are placed
-# at the slice pin and locked, one row a cell going away from the slice, so that every slice
-# return crosses only its clamp to a top flop. The transport registers of the north inputs
-# are left to the placer, which puts them between the fabric port and the slice.
+# behind it, the flop that alone drives a south input, the slice's clock gate, and the slice's
+# reset register with the test-mode gate after it are placed at the slice pin and locked, one
+# row a cell going away from the slice, so that every slice return crosses only its clamp to
+# a top flop and the reset reaches the slice from a register beside it. The next register of
+# each return is locked further along the south band. The transport registers of the north
+# inputs are left to the placer, which puts them between the fabric port and the slice.
 
 set block [ord::get_db_block]
 
@@ -25,7 +27,30 @@ proc input_of {inst} {
   lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0
 }
 
-# {pin_x edge chain}: each chain from the pin outwards
+proc output_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The net of a gate's input that a register drives, or ""
+proc registered_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [output_of_net [$iterm getNet]]
+    if {$driver ne "" && [[[$driver getInst] getMaster] isSequential]} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# {pin_x edge direction chain}: each chain from the pin outwards
 proc edge_chains {slice} {
   set box [$slice getBBox]
   set chains {}
@@ -61,12 +86,14 @@ proc edge_chains {slice} {
           }
           set next_net [[output_of $next] getNet]
         }
-        lappend chains [list $x $edge $chain]
+        lappend chains [list $x $edge output $chain]
       }
       continue
     }
 
-    # slice input, a repeater or two, then the flop of a south input or the clock gate
+    # slice input, a repeater or two, then the flop of a south input or the clock gate. The
+    # reset goes on through its test-mode gate to the slice's reset register.
+    set reset [expr {[[$iterm getMTerm] getName] eq "rst_n"}]
     set chain {}
     for {set depth 0} {$depth < 3 && [llength [loads_of $net]] == 1} {incr depth} {
       set driver [output_of_net $net]
@@ -76,26 +103,20 @@ proc edge_chains {slice} {
       set inst [$driver getInst]
       lappend chain $inst
       if {[string match ICG* [[$inst getMaster] getName]] ||
-          ($edge eq "south" && [[$inst getMaster] isSequential])} {
-        lappend chains [list $x $edge $chain]
+          (($edge eq "south" || $reset) && [[$inst getMaster] isSequential])} {
+        lappend chains [list $x $edge input $chain]
         break
       }
-      if {![is_repeater $inst]} {
+      if {[is_repeater $inst]} {
+        set net [[input_of $inst] getNet]
+      } elseif {$reset && [registered_input $inst] ne ""} {
+        set net [registered_input $inst]
+      } else {
         break
       }
-      set net [[input_of $inst] getNet]
     }
   }
   return $chains
-}
-
-proc output_of_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 # Rows, and what is already placed in them
@@ -153,28 +174,81 @@ proc rows_beside {rows box edge x} {
   lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}
 }
 
+# A cell locked in a row at the free spot nearest to x
+proc lock_in_row {inst row x} {
+  upvar taken taken
+  set y [[$row getBBox] yMin]
+  set width [[$inst getMaster] getWidth]
+  set spot [free_spot $row [expr {$x - $width / 2}] $width]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $spot $y
+  $inst setPlacementStatus LOCKED
+  # Repair must not widen a locked gate; the flops are scan cells, which it never sizes,
+  # and their scan inputs are rewired when the chains are stitched
+  if {![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+  dict lappend taken $y [list $spot [expr {$spot + $width}]]
+}
+
+# The register that alone loads a cell's output, through a repeater or two, or ""
+proc register_after {inst} {
+  set net [[output_of $inst] getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL" && [llength [loads_of $net]] == 1} {incr depth} {
+    set load [[lindex [loads_of $net] 0] getInst]
+    if {[[$load getMaster] isSequential] && ![[$load getMaster] isBlock]} {
+      return $load
+    }
+    if {![is_repeater $load]} {
+      break
+    }
+    set net [[output_of $load] getNet]
+  }
+  return ""
+}
+
+# The returns end at the output buffers, where the words are gathered
+set buffer_xs {}
+set buffer_ys {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    set box [$inst getBBox]
+    lappend buffer_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend buffer_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+set gather_x [expr {[tcl::mathop::+ {*}$buffer_xs] / [llength $buffer_xs]}]
+set gather_y [expr {[tcl::mathop::+ {*}$buffer_ys] / [llength $buffer_ys]}]
+
 set placed 0
+set band_stages 0
 foreach index {0 1 2 3} {
   set slice [$block findInst u_slice_$index]
   set box [$slice getBBox]
   foreach entry [edge_chains $slice] {
-    lassign $entry x edge chain
+    lassign $entry x edge direction chain
     set beside [rows_beside $rows $box $edge $x]
     foreach inst $chain row [lrange $beside 0 [expr {[llength $chain] - 1}]] {
-      set y [[$row getBBox] yMin]
-      set width [[$inst getMaster] getWidth]
-      set spot [free_spot $row [expr {$x - $width / 2}] $width]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $spot $y
-      $inst setPlacementStatus LOCKED
-      # Repair must not widen a locked gate; the flops are scan cells, which it never sizes,
-      # and their scan inputs are rewired when the chains are stitched
-      if {![[$inst getMaster] isSequential]} {
-        $inst setDoNotTouch 1
-      }
-      dict lappend taken $y [list $spot [expr {$spot + $width}]]
+      lock_in_row $inst $row $x
       incr placed
     }
+
+    # The second register of a return is locked in the south band where it splits the wire
+    # from the edge register to the gathering into two equal hops. Left to the placer it
+    # sits by its many loads at the west end, and the hop from slice 3 outgrows the cycle.
+    set edge_register [lindex $chain end]
+    if {$edge ne "south" || $direction ne "output" || ![[$edge_register getMaster] isSequential]} {
+      continue
+    }
+    set band_register [register_after $edge_register]
+    if {$band_register eq ""} {
+      continue
+    }
+    set rise [expr {abs($gather_y - [[[lindex $beside [llength $chain]] getBBox] yMin])}]
+    set band_x [expr {min($x, ($x + $gather_x + $rise) / 2)}]
+    set band_row [lindex [rows_beside $rows $box south $band_x] [llength $chain]]
+    lock_in_row $band_register $band_row $band_x
+    incr band_stages
   }
 }
-puts "edge_cells: $placed cells locked at the slice pins"
+puts "edge_cells: $placed cells locked at the slice pins, $band_stages band registers between them and the west end"

@@ -103,9 +103,12 @@ proc bus {name} {
   lsort -dictionary $bits
 }
 
-# Fabric port at the middle of the north edge over the slice row, one pin a micron
+# Fabric port at the middle of the north edge over the slice row, one pin a micron. The core
+# reset stands beside fab_tready, because its gate on fab_tready has to fit in the 440 ps
+# that the fabric leaves. Its synchroniser at the west end is bounded by one period only,
+# which the long wire back meets.
 set fab_tdata [bus fab_tdata]
-set fabric [concat [lrange $fab_tdata 0 127] fab_tvalid fab_tready [bus fab_tuser] fab_tlast \
+set fabric [concat [lrange $fab_tdata 0 127] fab_tvalid fab_tready rst_core_n [bus fab_tuser] fab_tlast \
   [lrange $fab_tdata 128 end]]
 set middle [expr {($row_left + $row_right) / 2}]
 set half [expr {[llength $fabric] / 2.0}]
@@ -120,5 +123,5 @@ place_edge_pins $display south M5 $start [expr {$start + [llength $display]}]
 
 # Everything else on the west edge, clocks in the middle
 set west [concat [bus scan_in] scan_en test_mode rst_reg_n reg_req reg_we [bus reg_addr] [bus reg_wdata] \
-  reg_ack [bus reg_rdata] clk_reg clk_core rst_core_n rail_good rail_off_req [bus scan_out]]
+  reg_ack [bus reg_rdata] clk_reg clk_core rail_good rail_off_req [bus scan_out]]
 place_edge_pins [lreverse $west] west M4 5 [expr {$die_height - 5}]
