@@ -152,12 +152,16 @@ module fru_seq (
 
   // Slice controls
   logic next_powered;
+  logic rail_off_hold;
+
+  // Scan shifts the sequencer's own flops, so test mode keeps the rail on
+  assign rail_off_req = rail_off_hold & ~test_mode;
 
   assign next_powered = powered & ~abort & ~power_down;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rail_off_req <= 1'b1;
+      rail_off_hold <= 1'b1;
       clamp_hold_n <= 1'b0;
       slice_reset_hold_n <= 1'b0;
       slice_clock_enable <= 1'b0;
@@ -168,7 +172,7 @@ module fru_seq (
       seq_replay <= 1'b0;
       abort_pulse <= 1'b0;
     end else begin
-      rail_off_req <= ~next_powered & ~(state == STATE_RISE_WAIT & fov_enable);
+      rail_off_hold <= ~next_powered & ~(state == STATE_RISE_WAIT & fov_enable);
       slice_clock_enable <= next_powered | (state == STATE_RISE_WAIT & fov_enable & rail_good_sync);
       if (!next_powered) begin
         clamp_hold_n <= 1'b0;
