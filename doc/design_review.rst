@@ -208,20 +208,24 @@ working the same kind of cases through the fixed plan and interface.
        empty input rows at a frame's end and the three rows at its start
        break.
      - high
-     - A bank is freed only when the last output line that reads its row is
-       done, and a write waits for a free bank. The slice keeps two
-       descriptor and two configuration slots, so the next frame's settings
-       can arrive early.
-     - frame-boundary run with the next start of frame as early as allowed,
-       workload run (both eyes back to back, data checked)
+     - A slice does not write the next frame's rows until it has sent the
+       last line of the frame before: the next frame's first descriptor
+       waits at the head of the slice's input buffer until the output side
+       is idle, and the write counters start again from row 0 then. The
+       descriptor and configuration slots let the next frame's settings
+       wait there.
+     - workload run (both eyes back to back, data checked), power-cycle run
+       (frames back to back after each power-up)
    * - P2
      - Scan shift with ``test_mode`` at 1. The sequencer's flops are on the
        chains, so ``rail_off_req`` follows the shifted data, the PMIC
        switches VDD_SW during the test, and the slice part of every chain
        shifts X.
      - medium
-     - ``test_mode`` holds ``rail_off_req`` at 0.
-     - scan shift simulation, which checks that ``rail_off_req`` stays 0
+     - ``test_mode`` holds ``rail_off_req`` at 0 (a gate after the
+       sequencer's register).
+     - planned: the scan shift simulation, which is to check that
+       ``rail_off_req`` stays 0; no bench run covers it yet
    * - P3
      - The R5 gating puts ``rst_core_n`` on a path to ``fab_tready`` of
        about 740 um, from the west edge to the middle of the north edge.
@@ -231,7 +235,8 @@ working the same kind of cases through the fixed plan and interface.
      - medium
      - The path is bounded to 740.7 - 300 = 440 ps (2.75 ns for ``reg_ack``),
        so a reset blocks every edge that comes one period or more after it
-       falls.
+       falls. At the first placement it missed by 130 ps from the west edge,
+       so ``rst_core_n`` now sits beside the fabric port (run r04: +242 ps).
      - sign-off slack and constraint checks at the top, reset runs
    * - P4
      - The specification budgets the fabric port as an input and the display
