@@ -155,7 +155,10 @@ check-floorplan-bad: $(fru_slice_PLACED_DEF)
 UNIT_TESTS = $(sort $(wildcard tests/unit/*/run.sh))
 BENCH_RUNS = workload foveated edges power abort resets errors
 
-.PHONY: unit selftest bench
+.PHONY: unit selftest bench latency
+latency:
+	bash tests/latency/run.sh
+
 unit:
 	set -e; for test in $(UNIT_TESTS); do echo "== $$test"; bash $$test; done
 
@@ -183,6 +186,6 @@ check-slack: $(fru_slice_PLACED_DEF) $(fru_top_PLACED_DEF)
 
 # Continuous integration: everything above at full size, through placement
 .PHONY: ci
-CI_STEPS = unit selftest bench-four-state signoff-function flow equiv-slice equiv-top check-slack check-floorplan check-floorplan-bad signoff-early
+CI_STEPS = unit selftest latency bench-four-state signoff-function flow equiv-slice equiv-top check-slack check-floorplan check-floorplan-bad signoff-early
 ci:
 	set -e; for step in $(CI_STEPS); do $(MAKE) $$step; done

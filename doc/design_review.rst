@@ -35,8 +35,9 @@ First review
        registers, an empty FIFO passes the beat to the write stage, and the
        two words land at edges 5 and 6. The next eye's gaze is latched and
        its first descriptors sent when the previous eye's input ends.
-     - write-latency script on ``u_slice_0`` and ``u_slice_3``, for an
-       ordinary and a start-of-frame beat in an idle pipe
+     - write-latency check (``tests/latency/run.sh``) on ``u_slice_0`` and
+       ``u_slice_3``, for an ordinary and a start-of-frame beat in an idle
+       pipe: 6 cycles in each case
    * - R2
      - Configuration was replayed before the clamps opened. Every replay
        beat took a credit, but the credit return is a clamped output and

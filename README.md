@@ -24,7 +24,7 @@ GDS and the whole sign-off run come next. Every miss stands in
 | core clock, setup at placement | 740.7 ps at SS, 0.63 V, 100 C | met at both levels (worst +13.7 ps slice, +8.7 ps top; ideal clocks) | r04 |
 | hold at placement | no violation | slice met; top -4.5 ps into the output buffers, ideal clocks (open) | r04 |
 | throughput, peak workload | at least 6,214 pixels per 1000 cycles | 7,308 | bench `workload`, RTL |
-| fabric port to farthest line-buffer write | at most 6 cycles | 6 by construction (edges 1 to 6); no own script yet | -- |
+| fabric port to farthest line-buffer write | at most 6 cycles | 6 (slices 0 and 3, ordinary and start-of-frame beats) | `tests/latency/run.sh`, RTL |
 | slice cells | about 60,000 | 53,157 synthesised, 57,954 placed | r04 |
 | top cells (without slices) | about 30,000 | 19,179 synthesised, 26,915 placed | r04 |
 | SLVT share at each level | at most 32% of cells | 9.8% slice, 13.0% top | r04 |
