@@ -820,22 +820,23 @@ through detailed routing at every level.
 Measured
 --------
 
-Entries stay empty until the run that measures them is recorded.
+Figures from placement (run r04, ideal clocks), the write-latency check and
+the bench's workload run on the RTL; the others stay empty until the run that measures them is recorded.
 
-===============================  ==========  =====  ======
-figure                           target      slice  top
-===============================  ==========  =====  ======
-synthesized cells                60k / 30k   --     --
-cell area (um2)                  9,500 est.  --     --
-utilisation                      63%         --     --
-die (um)                         1130 x 188  --     --
-setup WNS, func, slow (ps)       >= 0        --     --
-hold WNS, func, fast (ps)        >= 0        --     --
-port register spread (ps)        <= 30       --     --
-SLVT share                       <= 32%      --     --
-IR drop VDD_SW                   0.6 / 1.8%  --     --
-IR drop VDD                      1.8%        --     --
-write latency (cycles)           <= 6        --     --
-pixels_per_kcycle                >= 6,214    --     --
-workload power (mW)                          --     --
-===============================  ==========  =====  ======
+===============================  ==========  ==============  ==============
+figure                           target      slice           top
+===============================  ==========  ==============  ==============
+synthesized cells                60k / 30k   53,157          19,179
+cell area after synthesis (um2)  9,500 est.  8,703           2,850
+utilisation                      63%         63.0%           69% placed
+die or core (um)                 1130 x 188  239.5 x 136.1   1174.7 x 188.2
+setup WNS, func, slow (ps)       >= 0        0 (+13.7)       0 (+8.7)
+hold WNS, func, fast (ps)        >= 0        0               -4.5
+port register spread (ps)        <= 30       --              --
+SLVT share                       <= 32%      9.8%            13.0%
+IR drop VDD_SW                   0.6 / 1.8%  --              --
+IR drop VDD                      1.8%        --              --
+write latency (cycles)           <= 6        6 (RTL)         6 (RTL)
+pixels_per_kcycle                >= 6,214    7,308 (RTL)     7,308 (RTL)
+workload power (mW)                          --              --
+===============================  ==========  ==============  ==============
