@@ -21,8 +21,8 @@ GDS and the whole sign-off run come next. Every miss stands in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at placement | 740.7 ps at SS, 0.63 V, 100 C | met at both levels (worst +13.7 ps slice, +8.7 ps top; ideal clocks) | r04 |
-| hold at placement | no violation | slice met; top -4.5 ps into the output buffers, ideal clocks (open) | r04 |
+| core clock, setup at placement | 740.7 ps at SS, 0.63 V, 100 C | slice met (+13.7 ps worst path); top -1.2 ps on one return hop into an output buffer (open), ideal clocks | r04, r05 |
+| hold at placement | no violation | slice met; top -7.6 ps at the fast corner, ideal clocks (open) | r05 |
 | throughput, peak workload | at least 6,214 pixels per 1000 cycles | 7,308 | bench `workload`, RTL |
 | fabric port to farthest line-buffer write | at most 6 cycles | 6 (slices 0 and 3, ordinary and start-of-frame beats) | `tests/latency/run.sh`, RTL |
 | slice cells | about 60,000 | 53,157 synthesised, 57,954 placed | r04 |
