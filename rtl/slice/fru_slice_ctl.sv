@@ -286,9 +286,9 @@ module fru_slice_ctl
   // clock after the last read of a tile row's last line, while the current
   // descriptor still holds that tile row, and it clears at the end of a
   // frame. K steps by whole tiles of 16 rows or more, so its low four bits
-  // are always 0 and only the upper bits are stored.
-  logic [12:4] row_base [UNITS];
-  logic [12:4] unit_base [32];
+  // are always 0 and only bits 12 to 4 are stored, counted from 0 here.
+  logic [8:0] row_base [UNITS];
+  logic [8:0] unit_base [32];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

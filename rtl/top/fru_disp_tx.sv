@@ -155,8 +155,15 @@ module fru_disp_tx
 
     assign valid_next[i] = shift[i] | load[i] | (entry_valid[i] & ~pop);
 
+    // Only the head entry is reset, since it alone reaches the ports, which must not
+    // be unknown after a reset
     always_ff @(posedge clk) begin
-      if (shift[i] || load[i]) begin
+      if (i == 0 && !rst_n) begin
+        entry_data[i] <= '0;
+        entry_sof[i] <= 1'b0;
+        entry_eol[i] <= 1'b0;
+        entry_eye[i] <= 1'b0;
+      end else if (shift[i] || load[i]) begin
         entry_data[i] <= next_data;
         entry_sof[i] <= next_sof;
         entry_eol[i] <= next_eol;

@@ -52,13 +52,16 @@ module fru_merge
   localparam int WORD_BITS = 8 * PIXEL_BITS;
   localparam int LOW_BITS = WORD_BITS - SLICE_OUT_BITS;
 
-  // Return registers, the first at the slice edge and the second in the south
-  // band. They have no reset and no flush, so that neither net has to reach
+  // Return registers, the first at the slice edge and two more along the south
+  // band, which split the way from slice 3 to the output buffers into three
+  // hops. They have no reset and no flush, so that neither net has to reach
   // the slice edges. The clamps close in the first cycle of a core reset or an
-  // abort, so these stages empty themselves within two cycles.
+  // abort, so these stages empty themselves within three cycles.
   logic [SLICES-1:0]         valid_edge;
   logic [SLICE_OUT_BITS-1:0] data_edge [SLICES];
   logic [SLICES-1:0]         idle_edge;
+  logic [SLICES-1:0]         valid_mid;
+  logic [SLICE_OUT_BITS-1:0] data_mid [SLICES];
   logic [SLICES-1:0]         valid_band;
   logic [SLICE_OUT_BITS-1:0] data_band [SLICES];
 
@@ -66,27 +69,32 @@ module fru_merge
     valid_edge <= slice_out_valid;
     idle_edge <= slice_idle;
     slice_credit <= slice_in_credit;
-    valid_band <= valid_edge;
+    valid_mid <= valid_edge;
+    valid_band <= valid_mid;
     returned_idle <= idle_edge;
     for (int s = 0; s < SLICES; s++) begin
       data_edge[s] <= slice_out_data[s*SLICE_OUT_BITS +: SLICE_OUT_BITS];
-      data_band[s] <= data_edge[s];
+      data_mid[s] <= data_edge[s];
+      data_band[s] <= data_mid[s];
     end
   end
 
   // A beat that the edge stage took just before the clamps closed reaches the
-  // gathering in the cycle after the reset or flush, so it is dropped there
+  // gathering in one of the two cycles after the reset or flush, so it is
+  // dropped there
+  logic [1:0]        clear_stages;
   logic              return_clear;
   logic [SLICES-1:0] beat_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      return_clear <= 1'b1;
+      clear_stages <= 2'b11;
     end else begin
-      return_clear <= flush;
+      clear_stages <= {clear_stages[0], flush};
     end
   end
 
+  assign return_clear = |clear_stages;
   assign beat_valid = valid_band & {SLICES{~return_clear}};
 
   // Slot state

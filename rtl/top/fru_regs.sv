@@ -144,8 +144,11 @@ module fru_regs (
     end
   end
 
+  // Reset so that reg_rdata is never unknown at the port before the first read
   always_ff @(posedge clk_reg) begin
-    if (front_done) begin
+    if (!front_rst_n) begin
+      reg_rdata <= '0;
+    end else if (front_done) begin
       reg_rdata <= core_rdata;
     end
   end

@@ -19,7 +19,7 @@ module fru_seq (
   output logic        rail_off_req,
   output logic        clamp_n,
   output logic [3:0]  slice_rst_n,
-  output logic        slice_clock_enable,
+  output logic [3:0]  slice_clock_enable,
   output logic        slice_run,
   output logic        seq_admit,
   output logic        seq_flush,
@@ -61,6 +61,7 @@ module fru_seq (
   logic        drain_expired;
   logic        clamp_hold_n;
   logic        slice_reset_hold_n;
+  logic        slice_clock_hold;
 
   logic powered;
   logic drained;
@@ -68,8 +69,17 @@ module fru_seq (
   logic power_down;
   logic startup_active;
 
+  // The idle flags come from the return registers beside the slices, up to 1 mm
+  // away, so they take one more register here before the drain decision. The
+  // frame stays active until its last line is written, which covers the delay.
+  logic [3:0] slice_idle_west;
+
+  always_ff @(posedge clk) begin
+    slice_idle_west <= slice_idle;
+  end
+
   assign powered = (state == STATE_STARTING) | (state == STATE_ON) | (state == STATE_DRAINING);
-  assign drained = ~frame_active & (&slice_idle) & startup_done;
+  assign drained = ~frame_active & (&slice_idle_west) & startup_done;
   assign abort = powered & (~rail_good_sync | (state == STATE_DRAINING & drain_expired & ~drained));
   assign power_down = (state == STATE_DRAINING) & drained & ~abort;
   assign startup_active = ((state == STATE_STARTING) | (state == STATE_DRAINING)) & ~startup_done;
@@ -164,7 +174,7 @@ module fru_seq (
       rail_off_hold <= 1'b1;
       clamp_hold_n <= 1'b0;
       slice_reset_hold_n <= 1'b0;
-      slice_clock_enable <= 1'b0;
+      slice_clock_hold <= 1'b0;
       slice_run <= 1'b0;
       seq_admit <= 1'b0;
       seq_flush <= 1'b1;
@@ -173,7 +183,7 @@ module fru_seq (
       abort_pulse <= 1'b0;
     end else begin
       rail_off_hold <= ~next_powered & ~(state == STATE_RISE_WAIT & fov_enable);
-      slice_clock_enable <= next_powered | (state == STATE_RISE_WAIT & fov_enable & rail_good_sync);
+      slice_clock_hold <= next_powered | (state == STATE_RISE_WAIT & fov_enable & rail_good_sync);
       if (!next_powered) begin
         clamp_hold_n <= 1'b0;
         slice_reset_hold_n <= 1'b0;
@@ -199,14 +209,17 @@ module fru_seq (
     end
   end
 
-  // Slice resets, one register per slice, placed beside the slice. Each copies
-  // the hold register with no logic between, so the wire across the die has a
-  // cycle to itself. A copy falls a cycle after the hold register, when the
-  // slice clock has already stopped.
+  // Slice resets and clock enables, one register each per slice, placed beside
+  // the slice. Each copies its hold register with no logic between, so the wire
+  // across the die has a cycle to itself, and the clock enable reaches the slice's
+  // clock gate, which the tree clocks well ahead of the top's registers, from
+  // close by. Both copies lag by the same cycle, so the slice still sees 16 clocks
+  // in reset, and a reset copy falls as the slice clock stops.
   logic [3:0] slice_reset_n;
 
   always_ff @(posedge clk) begin
     slice_reset_n <= {4{slice_reset_hold_n}};
+    slice_clock_enable <= {4{slice_clock_hold}};
   end
 
   // Test mode opens the clamps and releases the slice resets

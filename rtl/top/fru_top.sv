@@ -80,7 +80,7 @@ module fru_top
   logic [2:0]  power_state;
   logic        clamp_n;
   logic [3:0]  slice_rst_n;
-  logic        slice_clock_enable;
+  logic [3:0]  slice_clock_enable;
   logic        slice_run;
   logic        seq_admit;
   logic        seq_flush;
@@ -118,6 +118,8 @@ module fru_top
   logic [SLICES-1:0]                clamped_idle;
   logic [SLICES-1:0]                clamped_valid;
   logic [SLICES*SLICE_OUT_BITS-1:0] clamped_data;
+  logic [7:0]                       raw_scan [SLICES];
+  logic [7:0]                       clamped_scan [SLICES];
   logic [SLICES-1:0]                returned_idle;
   logic [SLICES-1:0]                line_grant;
 
@@ -346,7 +348,7 @@ module fru_top
   // Slices, west to east, each with its clock gate and output clamps
   fru_clock_gate u_slice_clock_gate_0 (
     .clk(clk_core),
-    .enable(slice_clock_enable),
+    .enable(slice_clock_enable[0]),
     .test_enable(test_mode),
     .gated_clk(slice_clk[0])
   );
@@ -368,20 +370,20 @@ module fru_top
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in),
-    .scan_out()
+    .scan_out(raw_scan[0])
   );
 
   fru_clamp #(
-    .WIDTH(SLICE_OUT_BITS + 3)
+    .WIDTH(SLICE_OUT_BITS + 11)
   ) u_clamp_0 (
     .clamp_n(clamp_n),
-    .data_in({raw_credit[0], raw_idle[0], raw_valid[0], raw_data[0]}),
-    .data_out({clamped_credit[0], clamped_idle[0], clamped_valid[0], clamped_data[0 +: SLICE_OUT_BITS]})
+    .data_in({raw_scan[0], raw_credit[0], raw_idle[0], raw_valid[0], raw_data[0]}),
+    .data_out({clamped_scan[0], clamped_credit[0], clamped_idle[0], clamped_valid[0], clamped_data[0 +: SLICE_OUT_BITS]})
   );
 
   fru_clock_gate u_slice_clock_gate_1 (
     .clk(clk_core),
-    .enable(slice_clock_enable),
+    .enable(slice_clock_enable[1]),
     .test_enable(test_mode),
     .gated_clk(slice_clk[1])
   );
@@ -402,21 +404,21 @@ module fru_top
     .idle(raw_idle[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out()
+    .scan_in(clamped_scan[0]),
+    .scan_out(raw_scan[1])
   );
 
   fru_clamp #(
-    .WIDTH(SLICE_OUT_BITS + 3)
+    .WIDTH(SLICE_OUT_BITS + 11)
   ) u_clamp_1 (
     .clamp_n(clamp_n),
-    .data_in({raw_credit[1], raw_idle[1], raw_valid[1], raw_data[1]}),
-    .data_out({clamped_credit[1], clamped_idle[1], clamped_valid[1], clamped_data[SLICE_OUT_BITS +: SLICE_OUT_BITS]})
+    .data_in({raw_scan[1], raw_credit[1], raw_idle[1], raw_valid[1], raw_data[1]}),
+    .data_out({clamped_scan[1], clamped_credit[1], clamped_idle[1], clamped_valid[1], clamped_data[SLICE_OUT_BITS +: SLICE_OUT_BITS]})
   );
 
   fru_clock_gate u_slice_clock_gate_2 (
     .clk(clk_core),
-    .enable(slice_clock_enable),
+    .enable(slice_clock_enable[2]),
     .test_enable(test_mode),
     .gated_clk(slice_clk[2])
   );
@@ -437,21 +439,21 @@ module fru_top
     .idle(raw_idle[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out()
+    .scan_in(clamped_scan[1]),
+    .scan_out(raw_scan[2])
   );
 
   fru_clamp #(
-    .WIDTH(SLICE_OUT_BITS + 3)
+    .WIDTH(SLICE_OUT_BITS + 11)
   ) u_clamp_2 (
     .clamp_n(clamp_n),
-    .data_in({raw_credit[2], raw_idle[2], raw_valid[2], raw_data[2]}),
-    .data_out({clamped_credit[2], clamped_idle[2], clamped_valid[2], clamped_data[2*SLICE_OUT_BITS +: SLICE_OUT_BITS]})
+    .data_in({raw_scan[2], raw_credit[2], raw_idle[2], raw_valid[2], raw_data[2]}),
+    .data_out({clamped_scan[2], clamped_credit[2], clamped_idle[2], clamped_valid[2], clamped_data[2*SLICE_OUT_BITS +: SLICE_OUT_BITS]})
   );
 
   fru_clock_gate u_slice_clock_gate_3 (
     .clk(clk_core),
-    .enable(slice_clock_enable),
+    .enable(slice_clock_enable[3]),
     .test_enable(test_mode),
     .gated_clk(slice_clk[3])
   );
@@ -472,16 +474,16 @@ module fru_top
     .idle(raw_idle[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out()
+    .scan_in(clamped_scan[2]),
+    .scan_out(raw_scan[3])
   );
 
   fru_clamp #(
-    .WIDTH(SLICE_OUT_BITS + 3)
+    .WIDTH(SLICE_OUT_BITS + 11)
   ) u_clamp_3 (
     .clamp_n(clamp_n),
-    .data_in({raw_credit[3], raw_idle[3], raw_valid[3], raw_data[3]}),
-    .data_out({clamped_credit[3], clamped_idle[3], clamped_valid[3], clamped_data[3*SLICE_OUT_BITS +: SLICE_OUT_BITS]})
+    .data_in({raw_scan[3], raw_credit[3], raw_idle[3], raw_valid[3], raw_data[3]}),
+    .data_out({clamped_scan[3], clamped_credit[3], clamped_idle[3], clamped_valid[3], clamped_data[3*SLICE_OUT_BITS +: SLICE_OUT_BITS]})
   );
 
   // Output side
@@ -547,7 +549,8 @@ module fru_top
     .display_busy(display_busy)
   );
 
-  // Scan chains are stitched in layout
-  assign scan_out = 8'd0;
+  // Each chain passes the four slices, west to east, and then a segment of top flops that
+  // is stitched in layout between the last clamp and scan_out
+  assign scan_out = clamped_scan[SLICES-1];
 
 endmodule
