@@ -76,7 +76,8 @@
       "+test=abort +seed=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=errors +seed=1"
+      "+test=errors +seed=1",
+      "+test=stress +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

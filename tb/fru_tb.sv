@@ -494,16 +494,26 @@ module fru_tb;
   // Display monitor
 
   int          ready_percent;
+  int          ready_beats;
   longint      display_beats;
 
+  // With ready_beats at 0 or more, the display takes exactly that many beats and then holds
   initial begin
     ready_percent = 100;
+    ready_beats = -1;
     display_beats = 0;
   end
 
   always @(posedge clk_core) begin
-    if (checks_enabled && disp_valid === 1'b1 && disp_ready === 1'b1) check_display_beat();
-    disp_ready <= (ready_percent >= 100) ? 1'b1 : display_random.chance(ready_percent);
+    if (checks_enabled && disp_valid === 1'b1 && disp_ready === 1'b1) begin
+      check_display_beat();
+      if (ready_beats > 0) ready_beats--;
+    end
+    if (ready_beats >= 0) begin
+      disp_ready <= ready_beats > 0;
+    end else begin
+      disp_ready <= (ready_percent >= 100) ? 1'b1 : display_random.chance(ready_percent);
+    end
   end
 
   function automatic string rgb(bit [29:0] value);
@@ -856,6 +866,72 @@ module fru_tb;
     finish_test(32'd0);
   endtask
 
+  // Input rows first .. last strip by strip, in two strip orders by turns
+  function automatic void group_strips(frame_record record, int first, int last);
+    int orders[2][STRIPS] = '{'{0, 2, 1, 3}, '{1, 3, 2, 0}};
+    beat_queue_t grouped;
+    int start;
+    int row;
+    start = 0;
+    row = 0;
+    while (start < record.stream.size()) begin
+      int stop;
+      stop = row_end(record, start);
+      if (row >= first && row <= last) begin
+        int count;
+        count = grouped.size();
+        for (int step = 0; step < STRIPS; step++) begin
+          for (int index = start; index <= stop; index++) begin
+            if (record.stream[index].user[1:0] == 2'(orders[row % 2][step])) grouped.push_back(record.stream[index]);
+          end
+        end
+        for (int index = count; index < grouped.size(); index++) grouped[index].last = 1'b0;
+        grouped[grouped.size() - 1].last = 1'b1;
+        if (start == 0) begin
+          grouped[count].user[2] = 1'b1;
+          for (int index = count + 1; index < grouped.size(); index++) grouped[index].user[2] = 1'b0;
+        end
+      end else begin
+        for (int index = start; index <= stop; index++) grouped.push_back(record.stream[index]);
+      end
+      start = stop + 1;
+      row++;
+    end
+    record.stream = grouped;
+  endfunction
+
+  // Columns full in the top two tile rows start the third at coarse row 128.
+  // Rates change at every strip edge and some input rows arrive strip by
+  // strip, so that lines wait for rows beside neighbours of other rates. In
+  // the bottom row a lone half-rate column holds the input back by itself.
+  task automatic test_stress();
+    frame_record tall;
+    fru_model model;
+
+    bring_up(1'b0);
+    model = new(3, 1'b0);
+    model.set_gaze_word(32'h0040_0800);
+    model.set_band_word(32'h0000_0500);
+    set_map(model, MAP_FULL);
+    for (int tx = 0; tx < 64; tx++) begin
+      model.map_nibble[0][tx][1:0] = (tx % 16 == 1 || tx % 16 == 15) ? 2'd2 : 2'd0;
+      model.map_nibble[1][tx][1:0] = (tx % 16 == 1) ? 2'd2 : 2'd0;
+      model.map_nibble[2][tx][1:0] = (tx == 55) ? 2'd1 : 2'(test_random.range(2, 3));
+    end
+    model.prepare();
+    // Outer taps in phase 0, so that full-rate lines read rows c - 1 and c + 2
+    model.set_coef_word(0, 32'hF810_40F8);
+    tall = build_frame(model, FILL_RANDOM, 8, 1'b0, 32'h0000_0500);
+    group_strips(tall, 67, 79);
+
+    power_up();
+    configure(tall);
+    start(1'b0);
+    send_frame(tall, 1'b1);
+    wait_output(tall);
+    finish_test(32'd0);
+  endtask
+
   task automatic check_throughput(frame_record record, string what);
     int figure;
     figure = pixels_per_kcycle(4096 * record.model.lines(), record.first_cycle, record.output_done_cycle);
@@ -886,6 +962,15 @@ module fru_tb;
       power_up();
       power_down();
     end
+
+    // fov_enable cleared while the slices start: they drain and end in state 0
+    reg_write(ADDR_CTRL, 32'd1);
+    wait (rail_off_req === 1'b0);
+    wait (rail_good === 1'b1);
+    reg_write(ADDR_CTRL, 32'd0);
+    wait_power_state(STATE_OFF, 20000.0);
+    if (rail_off_req !== 1'b1) bench_fail("rail_off_req low after fov_enable was cleared while starting");
+    expect_flags(32'd0, "fov_enable cleared while starting");
     power_up();
     configure(left);
     start(1'b0);
@@ -909,9 +994,15 @@ module fru_tb;
     wait_power_state(STATE_ON, 20000.0);
     rail_rise_ns = 150.0;
 
-    // Off and at once on again, while the rail is still falling
-    rail_fall_ns = 400.0;
+    // Off and at once on again, while the rail is still falling. The first
+    // request is withdrawn in the fall wait.
+    rail_fall_ns = 600.0;
     power_down();
+    reg_write(ADDR_CTRL, 32'd1);
+    reg_expect(ADDR_STATUS, 32'd1, 32'h7, "fall wait with the rail still up");
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_expect(ADDR_STATUS, 32'd0, 32'h7, "fov_enable cleared in the fall wait");
+    if (rail_off_req !== 1'b1) bench_fail("rail_off_req low after fov_enable was cleared in the fall wait");
     reg_write(ADDR_CTRL, 32'd1);
     if (rail_good !== 1'b1) bench_fail("quick off-on request came too late to meet a falling rail");
     wait_power_state(STATE_ON, 20000.0);
@@ -931,6 +1022,18 @@ module fru_tb;
     end
   endtask
 
+  // Until the display has taken its ready_beats, or has had none to take for a
+  // while where the unit may have fewer left
+  task automatic wait_display_held(bit may_run_out);
+    longint since;
+    since = cycle;
+    while (ready_beats > 0) begin
+      @(posedge clk_core);
+      if (may_run_out && cycle - ((display_cycle > since) ? display_cycle : since) > 600) break;
+      if (stalled_since(since)) bench_fail($sformatf("no progress: display still to take %0d beats", ready_beats));
+    end
+  endtask
+
   task automatic wait_flag(bit [31:0] flag, real limit_ns);
     bit [31:0] flags;
     realtime   start_time;
@@ -947,6 +1050,7 @@ module fru_tb;
     frame_record second;
     frame_record third;
     frame_record fourth;
+    frame_record fifth;
     fru_model model;
 
     rail_fall_ns = 60.0;
@@ -996,16 +1100,26 @@ module fru_tb;
     send_frame(third, 1'b1);
     wait_output(second);
 
-    // The rail drops while a beat is presented
+    // The rail drops while a beat is presented. The display stops at a line
+    // end until the output buffers are full, takes one line while the slices
+    // are off and the rest once they are on, so the next frame starts while a
+    // complete line still waits.
     wait_accepted(third, third.beats * 2 / 5);
+    ready_beats = LINE_BEATS - third.beat;
+    wait_display_held(1'b0);
+    repeat (3000) @(posedge clk_core);
     while (fab_tvalid !== 1'b1) @(posedge clk_core);
     rail_fault = 1'b1;
     third.abortable = 1'b1;
     wait_flag(FLAG_ABORTED, 20000.0);
     flush_frame(third, 12);
+    ready_beats = LINE_BEATS;
+    wait_display_held(1'b1);
     #300.0;
     rail_fault = 1'b0;
     wait_power_state(STATE_ON, 20000.0);
+    ready_beats = -1;
+    display_cycle = cycle;
     wait_input(third);
     close_aborted();
     expect_flags(FLAG_ABORTED | FLAG_STRAY_BEAT, "after the rail fell");
@@ -1019,7 +1133,27 @@ module fru_tb;
     start(1'b0);
     send_frame(fourth, 1'b1);
     wait_output(fourth);
-    finish_test(32'd0);
+
+    // The rail drops again while the fabric streams to every slice
+    model = new(1, 1'b1);
+    random_view(model, 32'h0000_0103);
+    set_map(model, MAP_FULL);
+    fifth = build_frame(model, FILL_RANDOM, 8, 1'b0, 32'h0000_0103);
+    configure(fifth);
+    start(1'b1);
+    send_frame(fifth, 1'b1);
+    wait_accepted(fifth, fifth.beats / 4);
+    while (fab_tvalid !== 1'b1 || fab_tready !== 1'b1) @(posedge clk_core);
+    rail_fault = 1'b1;
+    fifth.abortable = 1'b1;
+    wait_flag(FLAG_ABORTED, 20000.0);
+    flush_frame(fifth, 12);
+    #300.0;
+    rail_fault = 1'b0;
+    wait_power_state(STATE_ON, 20000.0);
+    wait_input(fifth);
+    close_aborted();
+    finish_test(FLAG_ABORTED | FLAG_STRAY_BEAT);
   endtask
 
   // Registers that keep their value through rst_reg_n
@@ -1453,6 +1587,7 @@ module fru_tb;
       "abort": test_abort();
       "resets": test_resets();
       "errors": test_errors();
+      "stress": test_stress();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
   end

@@ -5,7 +5,7 @@ set -euo pipefail
 run=${1:?usage: tb/run.sh RUN [SEED]}
 seed=${2:-1}
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
 cells=$FLOW_HOME/platforms/asap7/verilog
 mkdir -p "$build/kit"
 cd "$root"
