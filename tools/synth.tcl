@@ -54,7 +54,13 @@ read_rtl -top $top {*}[concat {*}[lmap box $blackboxes {list -blackbox $box}]] {
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Registers named in CLOCK_GATE_EXCEPT keep their enable multiplexers: a gate sits early in the
+# clock tree, and their enables come late from a port
+if {[info exists ::env(CLOCK_GATE_EXCEPT)] && $::env(CLOCK_GATE_EXCEPT) ne ""} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -except $::env(CLOCK_GATE_EXCEPT)
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R
+}
 
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 read_sdc -read_dir /opt/signoff $sdc_file

@@ -4,12 +4,12 @@ THREADS ?= 8
 
 # Synthesis: $(call synthesize,TOP,OUT_DIR,SDC,FILE_LIST,BLACKBOXES)
 SYNTH_EXE = gatesyn
-synthesize = NUM_CORES=$(THREADS) $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
+synthesize = NUM_CORES=$(THREADS) CLOCK_GATE_EXCEPT="$($(1)_CLOCK_GATE_EXCEPT)" $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
 SYNTH_SCRIPTS = tools/synth.tcl
 
 # Layout: the stock flow and our own scripts run on the layout tool
 PNR_EXE = /usr/local/bin/laypnr
-ORFS_TOOL = OPENROAD_EXE=$(PNR_EXE)
+ORFS_TOOL = OPENROAD_EXE=$(PNR_EXE) POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/post_route.tcl
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1)
 
 # Simulation and equivalence
