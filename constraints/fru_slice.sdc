@@ -35,6 +35,12 @@ switch $mode {
     set_case_analysis 0 [get_ports test_mode]
     # scan_en changes only between shift and capture, so its tree is held to the shift period
     set_max_delay 10000 -from [get_ports scan_en]
+    # Scan data moves only at the shift period, which the shift mode times, so the scan
+    # inputs get their hold repair here and no setup repair at speed
+    set scan_inputs [concat [get_pins -quiet -hierarchical */SI]]
+    if {[llength $scan_inputs]} {
+      set_false_path -setup -to $scan_inputs
+    }
   }
   func {
     # Functional mode holds the scan chains and test muxes out of the way

@@ -22,6 +22,7 @@ create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -65,6 +66,12 @@ switch $mode {
     set_case_analysis 0 [get_ports test_mode]
     # scan_en changes only between shift and capture, so its tree is held to the shift period
     set_max_delay 10000 -from [get_ports scan_en]
+    # Scan data moves only at the shift period, which the shift mode times, so the scan
+    # inputs get their hold repair here and no setup repair at speed
+    set scan_inputs [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet u_slice_*/scan_in*]]
+    if {[llength $scan_inputs]} {
+      set_false_path -setup -to $scan_inputs
+    }
   }
   func {
     # Functional mode holds the scan chains, clamp override and reset bypass out of the way
