@@ -3,6 +3,8 @@
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/gatesim.mk
+include power/power.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SHELL = bash
@@ -12,6 +14,8 @@ RTL_COMMON = rtl/common/fru_pkg.sv $(filter-out rtl/common/fru_pkg.sv,$(sort $(w
 fru_slice_RTL = $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 fru_top_RTL = $(RTL_COMMON) rtl/slice/fru_slice.sv $(sort $(wildcard rtl/top/*.sv))
 fru_top_BLACKBOXES = fru_slice
+# The display queue's enables follow disp_ready, which arrives late in the cycle
+fru_top_CLOCK_GATE_EXCEPT = u_disp_tx.entry_*
 
 # Results of each level
 fru_slice_SYNTH = build/fru_slice/synth.v
@@ -25,8 +29,9 @@ fru_top_FLOORPLAN_DEF = build/fru_top/floorplan.def
 fru_top_PLACED_DEF = build/fru_top/placed.def
 fru_top_PLACED_ODB = build/fru_top/placed.odb
 
-# The top places the slice as a block from its views
+# The top places the slice as a block from its views, and its GDS takes in the slice's
 fru_top_BLOCK_VIEWS = $(fru_slice_VIEWS)
+fru_top_GDS_ARGS = ADDITIONAL_GDS=$(CURDIR)/build/fru_slice/final.gds
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the flow's command line. The
 # scan cells are barred from repair, and the flops without a scan twin from everything.
@@ -34,14 +39,16 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOL) NUM_CORES=$(THREADS) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
+orfs_route = $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/route.mk
 results = build/$(1)/orfs/results/asap7/$(1)/base
+logs = build/$(1)/orfs/logs/asap7/$(1)/base
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(call pnr_script,$(FLOW_HOME)/scripts/write_def.tcl)
 
 # A stage runs again when the content of what it reads changes, not its date. Each stage
 # keeps a digest of its inputs, which is rewritten only when it differs.
 define digest
 @mkdir -p $(@D)
-@{ echo $(1); cat $(1); } | sha256sum > $@.new
+@{ echo $(1) $(2); cat $(1); } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -51,7 +58,7 @@ FORCE:
 define level_rules
 # Synthesis
 build/$(1)/stamps/synth.digest: FORCE
-	$$(call digest,$$($(1)_RTL) constraints/$(1).sdc $$(SYNTH_SCRIPTS) tools/tools.mk)
+	$$(call digest,$$($(1)_RTL) constraints/$(1).sdc $$(SYNTH_SCRIPTS) tools/tools.mk,$$($(1)_CLOCK_GATE_EXCEPT))
 
 build/$(1)/synth.v: build/$(1)/stamps/synth.digest
 	@mkdir -p build/$(1)/synth
@@ -87,30 +94,93 @@ build/$(1)/placed.def: build/$(1)/stamps/place.digest
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
 	  PLACE_REPORT=$(CURDIR)/build/$(1)/place_report.txt > build/$(1)/place_report.log 2>&1
 	head -12 build/$(1)/place_report.txt
+
+# Clock tree, with hold and setup repair on the built tree
+build/$(1)/stamps/cts.digest: build/$(1)/placed.def FORCE
+	$$(call digest,build/$(1)/placed.def constraints/$(1).sdc flow/route.mk flow/$(1)/route.mk \
+	  flow/pre_cts.tcl flow/post_cts.tcl)
+
+# Each stage starts from the saved database of the one before, since a new floorplan
+# empties the flow's folder while an unchanged placement is kept
+build/$(1)/cts.odb: build/$(1)/stamps/cts.digest
+	cp build/$(1)/placed.odb $$(call results,$(1))/3_place.odb
+	cp $$(call results,$(1))/2_floorplan.sdc $$(call results,$(1))/3_place.sdc
+	$$(call orfs_route,$(1)) do-cts
+	cp $$(call results,$(1))/4_cts.sdc build/$(1)/cts.sdc
+	cp $$(call results,$(1))/4_cts.odb $$@
+	grep -E -A3 'report_wns|report_tns|report_worst_slack' $$(call logs,$(1))/4_1_cts.log | grep -E 'wns|tns|worst' || true
+
+# Global and detailed routing, with fill
+build/$(1)/stamps/route.digest: build/$(1)/cts.odb FORCE
+	$$(call digest,build/$(1)/cts.odb flow/route.mk flow/$(1)/route.mk tools/post_route.tcl \
+	  $$(wildcard flow/$(1)/pre_global_route.tcl))
+
+build/$(1)/routed.odb: build/$(1)/stamps/route.digest
+	cp build/$(1)/cts.odb $$(call results,$(1))/4_cts.odb
+	cp build/$(1)/cts.sdc $$(call results,$(1))/4_cts.sdc
+	$$(call orfs_route,$(1)) do-route
+	cp $$(call results,$(1))/5_route.sdc build/$(1)/routed.sdc
+	cp $$(call results,$(1))/5_route.odb $$@
+
+# Final database, netlist, parasitics and GDS
+build/$(1)/final.def: build/$(1)/routed.odb
+	cp build/$(1)/routed.odb $$(call results,$(1))/5_route.odb
+	cp build/$(1)/routed.sdc $$(call results,$(1))/5_route.sdc
+	$$(call orfs_route,$(1)) do-finish do-gds $$($(1)_GDS_ARGS)
+	for kind in odb def v spef gds; do cp $$(call results,$(1))/6_final.$$$$kind build/$(1)/final.$$$$kind || exit 1; done
 endef
 $(eval $(call level_rules,fru_slice))
 $(eval $(call level_rules,fru_top))
 
 # Slice views for the top, one corner a session
-build/fru_slice/stamps/views.digest: $(fru_slice_PLACED_DEF) FORCE
-	$(call digest,$(fru_slice_PLACED_DEF) constraints/fru_slice.sdc flow/write_views.tcl)
+build/fru_slice/stamps/views.digest: build/fru_slice/final.def FORCE
+	$(call digest,build/fru_slice/final.def build/fru_slice/final.spef constraints/fru_slice.sdc flow/write_views.tcl)
 
 $(fru_slice_VIEWS) &: build/fru_slice/stamps/views.digest
 	for corner in slow typical fast; do \
 	  $(call orfs,fru_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl CORNERS=$$corner \
+	    VIEW_DB=$(CURDIR)/build/fru_slice/final.odb VIEW_SPEF=$(CURDIR)/build/fru_slice/final.spef \
 	    VIEWS_DIR=$(CURDIR)/build/fru_slice RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
 # Stages
-.PHONY: synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top flow
+# Hand-off views of each level: GDS, LEF, Liberty for each corner, netlist, parasitics and
+# constraints. The top's own views come from the same script as the slice's.
+build/fru_top/stamps/views.digest: build/fru_top/final.def FORCE
+	$(call digest,build/fru_top/final.def build/fru_top/final.spef constraints/fru_top.sdc flow/write_views.tcl)
+
+fru_top_VIEWS = build/fru_top/fru_top.lef build/fru_top/fru_top_slow.lib \
+  build/fru_top/fru_top_typical.lib build/fru_top/fru_top_fast.lib
+$(fru_top_VIEWS) &: build/fru_top/stamps/views.digest
+	for corner in slow typical fast; do \
+	  $(call orfs,fru_top) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl CORNERS=$$corner \
+	    VIEW_DB=$(CURDIR)/build/fru_top/final.odb VIEW_SPEF=$(CURDIR)/build/fru_top/final.spef \
+	    VIEWS_DIR=$(CURDIR)/build/fru_top RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+.PHONY: handoff
+handoff: $(fru_slice_VIEWS) $(fru_top_VIEWS)
+	set -e; for level in fru_slice fru_top; do \
+	  mkdir -p build/handoff/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/$$level.lef \
+	    build/$$level/$${level}_*.lib constraints/$$level.sdc build/handoff/$$level/; \
+	done
+	cp power/*.upf power/bumps.csv build/handoff/fru_top/
+	ls -l build/handoff/*
+
+# Stages
+.PHONY: synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top \
+  route-slice route-top flow
 synth-slice: $(fru_slice_SYNTH)
 floorplan-slice: $(fru_slice_FLOORPLAN_DEF)
 place-slice: $(fru_slice_PLACED_DEF)
+route-slice: build/fru_slice/final.def
 views-slice: $(fru_slice_VIEWS)
 synth-top: $(fru_top_SYNTH)
 floorplan-top: $(fru_top_FLOORPLAN_DEF)
 place-top: $(fru_top_PLACED_DEF)
-flow: place-slice place-top
+route-top: build/fru_top/final.def
+flow: route-slice views-slice route-top
 
 # Pictures
 IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -120,7 +190,7 @@ IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # Drawn large, since the cells vanish at the final width, then shrunk
 fru_slice_IMAGE_WIDTH = 2400 1000
 fru_top_IMAGE_WIDTH = 8000 1400
-doc/images/%.png: build/%/placed.def flow/image.tcl
+doc/images/%.png: build/%/final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=$(word 1,$($*_IMAGE_WIDTH)) IMAGE_FILE=$(CURDIR)/build/$*/layout.png IMAGE_DEF=$< \
 	  IMAGE_LEFS="$(IMAGE_LEFS) $(if $(filter fru_top,$*),build/fru_slice/fru_slice.lef)" \
 	  openroad -exit -no_init -threads $(THREADS) flow/image.tcl > build/$*/image.log 2>&1
@@ -153,7 +223,7 @@ check-floorplan-bad: $(fru_slice_PLACED_DEF)
 
 # Verification
 UNIT_TESTS = $(sort $(wildcard tests/unit/*/run.sh))
-BENCH_RUNS = workload foveated edges power abort resets errors
+BENCH_RUNS = workload foveated edges power abort resets errors stress
 
 .PHONY: unit selftest bench latency
 latency:
@@ -184,8 +254,34 @@ check-slack: $(fru_slice_PLACED_DEF) $(fru_top_PLACED_DEF)
 	python3 scripts/check_placed_slack.py fru_slice build/fru_slice/place_report.txt
 	python3 scripts/check_placed_slack.py fru_top build/fru_top/place_report.txt
 
-# Continuous integration: everything above at full size, through placement
+# Sign-off: both levels to GDS, the sign-off command on each, slice first, and the project's
+# own checks of what the command does not measure. Every step runs, and any failure fails.
+SIGNOFF_ARGS ?= -j $(THREADS) --record
+OWN_CHECKS = latency scan-shift scan-shift-bad power-off power-off-bad flat-timing \
+  check-targets check-targets-bad upf-check upf-check-bad ir-maps check-ir-sum check-ir-sum-bad
+
+.PHONY: signoff signoff-slice signoff-top own-checks
+signoff-slice: route-slice
+	signoff run signoff/fru_slice.toml $(SIGNOFF_ARGS) --out build/signoff/fru_slice
+
+signoff-top: route-top views-slice
+	signoff run signoff/fru_top.toml $(SIGNOFF_ARGS) --out build/signoff/fru_top
+
+own-checks: route-slice route-top
+	status=0; for step in $(OWN_CHECKS); do $(MAKE) $$step || { echo "FAILED $$step"; status=1; }; done; exit $$status
+
+signoff: handoff
+	status=0; for step in signoff-slice signoff-top own-checks; do \
+	  $(MAKE) $$step || { echo "FAILED $$step"; status=1; }; done; exit $$status
+
+# Continuous integration: everything above at full size, the flow through detailed routing
+# and GDS, without the sign-off command's whole runs
 .PHONY: ci
-CI_STEPS = unit selftest latency bench-four-state signoff-function flow equiv-slice equiv-top check-slack check-floorplan check-floorplan-bad signoff-early
+CI_STEPS = unit selftest latency bench-four-state signoff-function flow equiv-slice equiv-top \
+  check-slack check-floorplan check-floorplan-bad check-targets check-targets-bad scan-shift \
+  scan-shift-bad signoff-early
 ci:
 	set -e; for step in $(CI_STEPS); do $(MAKE) $$step; done
+
+# Own checks of the targets and flat timing
+include scripts/checks/checks.mk

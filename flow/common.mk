@@ -26,3 +26,7 @@ export MIN_ROUTING_LAYER = M2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export SCAN_TCL = $(FLOW_DIR)/scan.tcl
+
+# The flow's own copy of the constraints drops what names no pin yet, so the scan swap and
+# the clock tree read the level's file again
+export LEVEL_SDC = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc

@@ -86,6 +86,9 @@ proc swap_to_scan_flops {} {
   }
 
   puts "scan: $swapped flops swapped for scan cells, $gates clock gates on scan_en"
+
+  # The constraints are read again, so that those on the scan inputs find their pins
+  read_sdc $::env(LEVEL_SDC)
   dict for {master count} $kept {
     puts "scan: $count $master kept, no scan twin"
   }
@@ -139,6 +142,10 @@ proc free_scan_output {block name} {
   set other_loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $other_loads] > 0 || [llength [$net getBTerms]] > 1} {
     $bterm disconnect
+    # The net keeps the port's name, which would read as a second driver of the port
+    if {[$net getName] eq $name} {
+      $net rename "[string map {[ _ ] {}} $name]_tie"
+    }
     return $bterm
   }
   foreach iterm [$net getITerms] {

@@ -1,12 +1,15 @@
-# Abstract and timing view of a placed block, for the one corner in CORNERS
+# Abstract and timing view of a routed block, for the one corner in CORNERS
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(VIEW_DB)
+
+# Timing views are written without drivers, so that no driver's delay enters the model's arcs
 set ::env(TIMING_VIEW) 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
 # The model carries the block's own clock insertion, not a source latency
 set_clock_latency -source 0 [all_clocks]

@@ -18,13 +18,15 @@ set microns 1000.0
 # Slice: utilization, a top band over one SRAM row, pins on the north and south edges.
 # Top: slices in one row with narrow channels and no cell among them, pins on three edges,
 # the core reset with the fabric port.
-dict set targets fru_slice {
+# The slice's floorplan aims below the 63% of the specification, since repair, the clock
+# tree and hold buffers add the rest by the final layout, where the 63% is checked.
+dict set targets fru_slice [subst -nocommands {
   max_layer M6
   supply_pin_layers {M6}
-  utilization 63.0
+  utilization $::env(CORE_UTILIZATION_TARGET)
   utilization_tolerance 1.0
   edges {north {in_* clk rst_n scan_en test_mode scan_in*} south {out_* idle line_grant scan_out*}}
-}
+}]
 dict set targets fru_top {
   max_layer M7
   supply_pin_layers {M9}
@@ -238,9 +240,12 @@ proc driver_through_buffers {net} {
       return ""
     }
     set master [[$driver getInst] getMaster]
-    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    if {[regexp {^(BUF|INV|HB)} [$master getName]] || [string match *u_clamp_* [[$driver getInst] getName]]} {
       set net [[[$driver getInst] findITerm A] getNet]
       continue
+    }
+    if {[$master isBlock]} {
+      return "block [[$driver getMTerm] getName]"
     }
     return "cell [$master getName]"
   }
@@ -258,7 +263,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set source [driver_through_buffers [[$inst findITerm SI] getNet]]
-  if {[string match "port scan_in*" $source]} {
+  # At the top a chain's segment starts behind the last slice's clamp
+  if {[string match "port scan_in*" $source] || [string match "block scan_out*" $source]} {
     incr chains
   } elseif {![string match "cell SDF*" $source]} {
     lappend loose [$inst getName]

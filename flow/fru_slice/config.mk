@@ -11,7 +11,9 @@ export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 # The nine SRAMs stand in one row under a band for the input FIFO. Each pair faces a
 # channel that holds its write path, and the tap selects and filters fill the band below.
 # The height is the plan's, so that the top's bands and bump rows stay put.
-export CORE_UTILIZATION_TARGET = 63
+# Repair, the clock tree and hold buffers added 2.6 points of utilization from the floorplan
+# to the final layout of run r06, so the floorplan aims that much under the 63% target.
+export CORE_UTILIZATION_TARGET = 60.5
 export SLICE_HEIGHT = 138.24
 export SLICE_CORE_MARGIN = 1.08
 export SLICE_TOP_BAND = 14

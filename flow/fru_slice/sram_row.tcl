@@ -31,7 +31,9 @@ proc slice_sram_row {channel} {
       set drop 0.0
       foreach inst $column {
         lappend placed [list $inst $orient $x $drop]
-        set drop [expr {$drop + [[$inst getMaster] getHeight] / $microns}]
+        # Stacked banks keep a gap, since a pin at a bank's lower corner is too close to the
+        # bank below for the router to reach it within the spacing rule
+        set drop [expr {$drop + [[$inst getMaster] getHeight] / $microns + 1.08}]
       }
       set x [expr {$x + [[[lindex $column 0] getMaster] getWidth] / $microns}]
       if {$orient eq "MY"} {

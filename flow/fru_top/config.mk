@@ -15,7 +15,10 @@ export BLOCK_TYPICAL_LIBS = $(PROJECT_DIR)/build/fru_slice/fru_slice_typical.lib
 # The slices stand in one row between a band along each long edge, with the register port,
 # sequencer, maps and output buffers in the west end. Both follow from the slice's outline.
 export TOP_WEST_END = 170
-export TOP_BAND = 25
+# The north band carries the four 256-bit distribution words and the south band the four
+# returns with two band stages each. At 25 um both overflowed global routing in run r09,
+# since over the slices only M7, a vertical layer, is free.
+export TOP_BAND = 40
 export TOP_SLICE_CHANNEL = 12
 export TOP_CORE_MARGIN = 1.08
 export TOP_SRAM_CHANNEL = 16
@@ -23,5 +26,6 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export SCAN_TCL = $(LEVEL_DIR)/scan.tcl
 
 include $(LEVEL_DIR)/place.mk

@@ -80,6 +80,10 @@ proc edge_chains {slice} {
         set next_net [[output_of $clamp] getNet]
         for {set depth 0} {$depth < 3 && [llength [loads_of $next_net]] == 1} {incr depth} {
           set next [[lindex [loads_of $next_net] 0] getInst]
+          # A scan link goes on into the next slice
+          if {[[$next getMaster] isBlock]} {
+            break
+          }
           lappend chain $next
           if {![is_repeater $next]} {
             break
@@ -136,7 +140,7 @@ proc free_spot {row x width} {
   set box [$row getBBox]
   set start [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
   set spans [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]
-  for {set step 0} {$step < 400} {incr step} {
+  for {set step 0} {$step < 1200} {incr step} {
     foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
       if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
         continue
@@ -233,22 +237,29 @@ foreach index {0 1 2 3} {
       incr placed
     }
 
-    # The second register of a return is locked in the south band where it splits the wire
-    # from the edge register to the gathering into two equal hops. Left to the placer it
-    # sits by its many loads at the west end, and the hop from slice 3 outgrows the cycle.
+    # The registers that follow a return's edge register, up to two, are locked in the south
+    # band where they split the wire from the edge register to the gathering into equal hops.
+    # Left to the placer they sit by their many loads at the west end, and the hop from
+    # slice 3 outgrows the cycle.
     set edge_register [lindex $chain end]
     if {$edge ne "south" || $direction ne "output" || ![[$edge_register getMaster] isSequential]} {
       continue
     }
-    set band_register [register_after $edge_register]
-    if {$band_register eq ""} {
-      continue
+    set stages {}
+    set register $edge_register
+    while {[llength $stages] < 2 && [set register [register_after $register]] ne ""} {
+      lappend stages $register
     }
     set rise [expr {abs($gather_y - [[[lindex $beside [llength $chain]] getBBox] yMin])}]
-    set band_x [expr {min($x, ($x + $gather_x + $rise) / 2)}]
-    set band_row [lindex [rows_beside $rows $box south $band_x] [llength $chain]]
-    lock_in_row $band_register $band_row $band_x
-    incr band_stages
+    set hops [expr {[llength $stages] + 1}]
+    set step 1
+    foreach band_register $stages {
+      set band_x [expr {min($x, $x - ($x - $gather_x - $rise) * $step / double($hops))}]
+      set band_row [lindex [rows_beside $rows $box south $band_x] [expr {[llength $chain] + $step - 1}]]
+      lock_in_row $band_register $band_row $band_x
+      incr band_stages
+      incr step
+    }
   }
 }
 puts "edge_cells: $placed cells locked at the slice pins, $band_stages band registers between them and the west end"

@@ -37,6 +37,13 @@ set row_right [expr {[[[lindex $slices end] getBBox] xMax] / $microns}]
 
 # No top cell inside the slice row, channels included: a blockage over it, and no rows
 create_blockage -region [list $row_left $band $row_right [expr {$band + $slice_height}]]
+
+# The placer packs the distribution's last registers against the slices' north pins. At
+# full density the wires that turn down onto those pins could not be parted on M6 in
+# run r10, so the first 10 um of the north band over the slices are kept for the cells
+# locked at the pins, the taps and the repairs
+create_blockage -region [list $row_left [expr {$band + $slice_height}] $row_right \
+  [expr {$band + $slice_height + 10}]] -soft
 set cut_left [expr {round($row_left * $microns)}]
 set cut_bottom [expr {round($band * $microns)}]
 set cut_top [expr {round(($band + $slice_height) * $microns)}]

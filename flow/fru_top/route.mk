@@ -1,0 +1,10 @@
+# fru_top clock tree, routing and GDS
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+include $(FLOW_DIR)/route.mk
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
