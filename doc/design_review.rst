@@ -50,7 +50,9 @@ First review
        released, clamps open, credit counters reloaded and top-side state
        flushed, configuration replayed under normal credits, then beats and
        line grants.
-     - power-cycle run with the full-credit assertion, power-off simulation
+     - power-cycle run with the full-credit assertion; ``make power-off``
+       on the final top netlist with the slice netlists, started from an
+       unknown slice state: the frame after power-up matches the model
    * - R3
      - Foveation switched off at output line 2000 with the fabric stopped
        never reached "frame end and every slice idle", so ``rail_off_req``
@@ -62,8 +64,10 @@ First review
        ``rail_good`` low in any powered state, aborts at once. The sequencer
        resets into the clamped state, and the interface gives the least time
        VDD_SW must stay in range after ``rail_good`` falls.
-     - drain time-out run and rail-loss run, each repeated as a power-off
-       simulation
+     - drain time-out run and rail-loss run; ``make power-off``: the rail
+       falls mid-frame, the unit aborts at a line end and powers up again,
+       and none of the 5,370 known top flops becomes unknown while the
+       slice outputs are
    * - R4
      - After an odd number of accesses the request toggle is 1. A
        ``rst_core_n`` alone cleared only the core's toggles, so a write made

@@ -499,30 +499,34 @@ except ``rst_core_n``, which sits beside the fabric port because it gates
     +--------+---------------------------------------------------------------+
     south edge, display pins near the west end
 
-The west end is 170 um wide, each slice 231 x 138 um, each channel 12 um wide
-and each band 25 um high.
+The west end is 170 um wide, each slice 251.6 x 138.2 um, each channel 12 um
+wide and each band 40 um high.
 
 Slice outline
 ~~~~~~~~~~~~~
 
-This is a first sizing, to be redone from the measured cell area at RTL
-freeze. A slice of 60,000 cells at about 0.16 um2 a cell has about 9,500 um2
-of cells (estimate). Its SRAMs take 6 x 16.72 x 84 + 3 x 16.72 x 42 = 10,534
-um2. At the 63% utilisation of the specification the slice needs
-(9,500 + 10,534) / 0.63 = 31,800 um2, for example 231 x 138 um.
+The outline is set at RTL freeze from the measured cell area. After synthesis
+and the scan swap a slice has 9,997 um2 of cells, and its SRAMs take
+6 x 16.72 x 84 + 3 x 16.72 x 42 = 10,534 um2. The clock tree, about 2,400 hold
+buffers and setup repair then add about 10% to the cells (run r06: 63.0% at
+the floorplan became 65.6% in the final layout). The floorplan therefore aims
+at 60.5%: (9,997 + 10,534) / 0.605 = 33,940 um2, with the height held at
+138.24 um so that the bands and bump rows stay put. That gives a core of
+249.43 x 136.08 um and a die of 251.59 x 138.24 um (34,779 um2), and the final
+layout measures 63.4% (run r08, ``make check-targets``).
 
 Inside the slice, a strip of 14 um along the north edge holds the input
 register, the FIFO and the credit return under the input pins. The SRAMs sit
 in one row below it, 84 um tall, in four mirrored pairs whose pin edges face
 a shared channel of 16 um. Three pairs are own-rate banks, and the fourth
-pairs a stack of two coarser banks with the third. The write path sits in the
-channels, which are at least 14 um wide so that their rows get tap cells. Each
-channel carries a pair's 256 read wires south on M3 and M5, where 16 um offers
-777 tracks. The row is 8 x 16.72 + 4 x 16 = 198 um wide, and the rest of the
-231 um is split between its ends. The tap selects and tap registers sit right
-below the row, in its middle, so that no read wire is longer than about 170 um,
-and the filter pipeline fills the 40 um below, flowing south to the output
-pins.
+pairs a stack of two coarser banks with the third. The two stacked banks keep
+1.08 um between them, because the lowest pin of the upper bank is too close to
+the bank below for the router otherwise. The write path sits in the channels,
+which are at least 14 um wide so that their rows get tap cells. Each channel
+carries a pair's 256 read wires south on M3 and M5, where 16 um offers 777
+tracks. The tap selects and tap registers sit right below the row, in its
+middle, so that no read wire is longer than about 170 um, and the filter
+pipeline fills the space below, flowing south to the output pins.
 
 ::
 
@@ -538,31 +542,33 @@ pins.
     +---------------------------------------------------------------+
 
 Here ``o0`` to ``o5`` are the own-rate banks, ``c0`` to ``c2`` the coarser
-banks and ``ch`` the shared pin channels. The three strips are 14, 84 and
-40 um high.
+banks and ``ch`` the shared pin channels.
 
 Die
 ~~~
 
-The die is 170 + 4 x 231 + 3 x 12 = 1,130 um wide and 25 + 138 + 25 = 188 um
-high, a ratio of 6.0. The channels between slices are 12 um, the most the
-specification allows. A row that narrow beside a macro gets no tap cells, so
-the channels hold no cells and carry only the few top wires that run north to
-south (the scan links between slices) on M5 and M7. No top cell is placed
-inside a slice, and no buffer sits over one.
+The die is 170 + 4 x 251.59 + 3 x 11.98 + 2.15 = 1,214.5 um wide and
+40 + 138.24 + 40 = 218.2 um high (265,000 um2), a ratio of 5.6. The channels
+between slices are 11.98 um, under the 12 um that the specification allows.
+A row that narrow beside a macro gets no tap cells, so the channels hold no
+cells and carry only the few top wires that run north to south (the scan links
+between slices) on M5 and M7. No top cell is placed inside a slice, and no
+buffer sits over one.
 
-The bands are 25 um high. The north band carries about 310 wires along the
-row near its middle (the 256-bit word and 11 control bits for each slice,
-plus the credits), and M4 and M6 offer 520 and 390 tracks across 25 um, so the
-wires take under half of them after the power straps. The height also puts
-one bump row in each band (see Power grid and bumps).
+The bands are 40 um high. Over the slices, M1 to M6 belong to the slices and
+M7 runs north to south, so every wire along the row must stay in a band. The
+distribution sends each slice its own 256-bit word with its control bits,
+about 1,100 wires along the north band near the west end, and the south band
+carries the four returns with their two band stages. At 25 um both bands
+overflowed global routing (run r09); at 40 um, with room kept on each layer
+for the detailed router and the first 10 um above the slices kept clear for
+the cells at the pins, the top routed with three markers left (run r11).
 
 The west end is 170 um wide. From the west edge it holds a 30 um strip with
 the register port and sequencer, the two maps stacked in one column (16.7
 um), a 16 um channel, the four output buffers as two mirrored pairs around a
-shared pin channel (2 x 33.25 + 16 = 82.5 um, two buffers high in 168 of the
-188 um), and a 25 um strip with the merge gather and the display read-out
-next to the south band.
+shared pin channel (2 x 33.25 + 16 = 82.5 um, two buffers high), and a 25 um
+strip with the merge gather and the display read-out next to the south band.
 
 Pins
 ~~~~
@@ -629,20 +635,30 @@ bands, although none of them may be buffered over a slice.
 Clock structure
 ---------------
 
-``clk_core`` enters on the west edge and splits at the west end into two
-trunks, one along each band. The north trunk feeds the north band and, through
-a clock gate per slice placed in the north band, each slice's clock pin in the
-middle of its north edge. The south trunk feeds the south band, the clamps'
-top flops and the output side of the west end. The two trunks are balanced,
-and the slice pins count as sinks with the slice's own insertion delay from
-its timing view, so that slice registers and top registers see about the
-same clock. The tree is built with a skew bound of 20 ps, so that the fabric
-port registers in the middle of the north edge and the display port registers
-near the west end both sit within 30 ps of the mean.
+The plan is two trunks from the west end, one along each band, with the slice
+pins counted as sinks with their own insertion delay from the slice's timing
+view, so that slice registers and top registers see about the same clock. The
+slice views carry that insertion as ``max_clock_tree_path`` (228 to 390 ps at
+the slow corner), and the tree builder balances against it.
 
-``clk_reg`` has a small tree in the west end. In shift mode both clocks run
-from the tester at 100 MHz through the same trees, and the slice clock gates
-are forced on.
+What is built so far is the tree builder's own tree. It starts at the west
+edge and branches from the middle of the row, so it reaches the slice clock
+gates at about 580 ps at the slow corner and then delays the top's registers
+by the slices' insertion, to 670 to 1,040 ps (runs r09 to r11). The long,
+uneven latency costs setup through on-chip variation, and a clock gate sits
+well ahead of its registers, which is why the display queue keeps its enable
+multiplexers and each slice's clock enable has its own register beside the
+slice's gate. Building the two trunks by hand (placed buffers, the sinks moved
+to their taps, then the builder on the tap nets alone) is the open step that
+should bring the top's registers to about 550 ps.
+
+The SRAM clock pins are taken off the net before the tree is built and joined
+to the nearest leaf of the same net afterwards, so that the SRAMs are clocked
+with the registers around them rather than by a tree of their own.
+
+``clk_reg`` has a small tree in the west end (latency about 300 ps, skew
+under 10 ps). In shift mode both clocks run from the tester at 100 MHz through
+the same trees, and the slice clock gates are forced on.
 
 Power grid and bumps
 --------------------
@@ -653,20 +669,25 @@ bands and VDD_SW and VSS over the slices, and M7 straps drop onto the slices'
 M6 straps and onto the lower straps of the bands and the west end. M9 runs in
 short segments under the bumps.
 
-Bumps are on a 50 um pitch, in four rows at y = 19, 69, 119 and 169 um and
-23 columns at x = 25 + 50i um. The outer rows fall in the bands and the two
-middle rows over the slices, and no column falls in a channel.
+Bumps are on a 50 um pitch, in four rows at y = 34, 84, 134 and 184 um and 23
+columns centred on the die (``power/bumps.csv``, written by ``power/bumps.py``
+from the floorplans). The outer rows fall in the bands and the two middle rows
+over the slices.
 
-==========================  =====  =====  ======  ====
-region                      sites  VDD    VDD_SW  VSS
-==========================  =====  =====  ======  ====
-west end (3 columns)        12     6      0       6
-bands (2 rows x 20)         40     20     0       20
-slices (2 rows x 20)        40     0      20      20
-==========================  =====  =====  ======  ====
+=======  =====  ======  ===
+sites    VDD    VDD_SW  VSS
+=======  =====  ======  ===
+96       28     20      48
+=======  =====  ======  ===
 
 Each slice has 5 VDD_SW and 5 VSS bumps above it, in a checkerboard. These
-sites are the bump view and the IR sources.
+sites are the bump view and the top's IR sources. The slice is judged from the
+points where the top's M7 straps land on its M6 straps, since its own straps
+cannot spread one bump's current over 100 um (26% drop when fed at its 10
+bump sites alone); the top's run covers the drop from the bumps down to those
+points, so the two levels' drops add. The slice's M5 straps stand every 2.7
+um, which took its own drop from 0.71% to under its 0.6% share (runs r06,
+r08).
 
 The static IR limit is 3% of 0.7 V at 1.25 times the peak-workload power.
 Static drop scales with current, so at workload power the levels share
@@ -686,8 +707,12 @@ segment of top flops, and leaves at ``scan_out[i]``. Between slices, each link
 leaves a slice's south edge through its clamp, which ``test_mode`` holds open,
 and runs north through the channel to the next slice's north edge. The top
 segments are stitched by location from the east end back to the west edge.
-Each slice spreads its flops evenly over its eight chains, and the top spreads
-its own over the eight segments.
+Each slice spreads its flops evenly over its eight chains (1,851 each), and the
+top cuts its own ``clk_core`` flops into eight slabs from south to north, one
+segment each (722 cells), walked from the east end back to the west edge in
+columns of 5 um. A chain is 8,126 cells long (8,201 with the ``clk_reg``
+flops), and ``make scan-shift`` shifts through all of them on the final
+netlists.
 
 The ``clk_reg`` flops go at the end of one segment, just before its
 ``scan_out``. The only link between the two clock trees then runs from the

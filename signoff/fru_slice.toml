@@ -1,4 +1,4 @@
-include = "signoff/fru_slice.limits.toml"
+include = ["signoff/fru_slice.limits.toml", "signoff/fru_slice.power.toml"]
 design = "designs/fru_slice.json"
 
 [files]
@@ -23,6 +23,22 @@ name = "fakeram_256x64"
 # The output buffers sit in the top, which the slice's bench simulates around it
 [[macro]]
 name = "fakeram7_256x256"
+
+# Unused inputs of the slice port
+[[allow]]
+what = "unread_input"
+names = ["in_data[190]", "in_data[191]", "in_data[222]", "in_data[223]", "in_data[254]", "in_data[255]"]
+reason = "bits 31:30 of words 5 to 7 of a beat are padding in pixel beats (30-bit pixels in 32-bit words) and lie beyond the descriptor and configuration fields (Ankara-FRU interface, Slice boundary), so the input register does not store them"
+
+[[allow]]
+what = "unread_input"
+names = ["in_rate*"]
+reason = "the slice takes each tile's rate from its descriptor beat; in_rate stays on the port as specified (Ankara-FRU interface, Slice boundary) and is not needed inside"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchroniser, clock gate enable or clamp for test mode to override; its scan cells and clock gates shift under scan_en alone, and test_mode stays on the port for the top's use (Ankara-FRU interface, Slice boundary)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

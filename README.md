@@ -13,26 +13,31 @@ the top (`fru_top`) on VDD, in ASAP7 at 1.35 GHz.
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist: the RTL, the
-reference model and the bench are complete at full size, and both levels are
-synthesised and placed on their designed floorplans. Clock trees, routing,
-GDS and the whole sign-off run come next. Every miss stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. Both levels reach GDS through the clock tree,
+detailed routing and fill, and the sign-off command has run whole at each
+level (the slice in run r06, the top in run r11); the slice's misses of r06
+were fixed and re-checked in r08. What is still missed stands in
+`signoff/pending` with its figure. The largest open item is the top's clock
+tree: the tree builder's own tree reaches the slices late and leaves the top
+about 70 ps short of the 740.7 ps clock after the tree (see
+`runs/r09_top_routed.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at placement | 740.7 ps at SS, 0.63 V, 100 C | slice met (+13.7 ps worst path); top -1.2 ps on one return hop into an output buffer (open), ideal clocks | r04, r05 |
-| hold at placement | no violation | slice met; top -7.6 ps at the fast corner, ideal clocks (open) | r05 |
-| throughput, peak workload | at least 6,214 pixels per 1000 cycles | 7,308 | bench `workload`, RTL |
-| fabric port to farthest line-buffer write | at most 6 cycles | 6 (slices 0 and 3, ordinary and start-of-frame beats) | `tests/latency/run.sh`, RTL |
-| slice cells | about 60,000 | 53,157 synthesised, 57,954 placed | r04 |
-| top cells (without slices) | about 30,000 | 19,179 synthesised, 26,915 placed | r04 |
-| SLVT share at each level | at most 32% of cells | 9.8% slice, 13.0% top | r04 |
-| slice utilisation | 63% | 63.0% at the floorplan (core 239.49 x 136.08 um) | r04 |
-| channels between slices | at most 12 um | 11.96 um | r04 |
-| die | strip of about 6:1 | 1174.7 x 188.2 um | r04 |
-| static IR drop, both rails | 3% at 1.25x workload power | not yet run | -- |
-| sign-off at both levels | SIGNOFF PASS | not yet run whole; CI runs lock, design, bench, mutants and the early checks | -- |
+| core clock, slice | 740.7 ps at SS, 5% OCV, extracted | setup +20.2 ps (SS), hold +0.9 ps (FF) | r08, sign-off |
+| core clock, top | 740.7 ps | see `signoff/pending` (about -70 ps after the tree in the flow) | r11 |
+| clock slew at the registers (ASAP7) | at most 60 ps at TT | slice 75.9 ps on 51 of 14,808 pins (open) | r08 |
+| throughput, peak workload | at least 6,214 pixels per 1000 cycles | 7,301 | bench `workload`, RTL |
+| fabric port to farthest line-buffer write | at most 6 cycles | 6 | `tests/latency/run.sh`, RTL |
+| slice utilisation | 63% | 63.4% in the final layout | r08, `make check-targets` |
+| channels between slices | at most 12 um | 11.98 um | r11, `make check-targets` |
+| SLVT share | at most 32% of cells | slice 9.4%, top 26.7% | r08, r11, `make check-targets` |
+| die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r11 |
+| static IR drop, slice share | 0.6% | passes (sign-off `ir`, fed at the top's strap landings) | r08 |
+| scan shift through every chain | all chains | 8 chains of 8,126 to 8,201 cells pass at the top, 8 of 1,851 in the slice | `make scan-shift` |
+| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes on the final top netlist | `make power-off` |
+| line and branch coverage | at least 90% | slice 100% / 99.4%, top 99.7% / 99.2% | sign-off `coverage` |
+| sign-off at both levels | SIGNOFF PASS | open, see `signoff/pending` | r06, r08, r11 |
 
 ## Layout of the repository
 
@@ -43,8 +48,9 @@ GDS and the whole sign-off run come next. Every miss stands in
 | `tb/` | the self-checking top-level bench (one bench for both levels) |
 | `tests/unit/` | unit tests of the line-buffer arbiter, the slice back end and both halves of the top |
 | `constraints/` | SDC of each level, one file per level with its modes |
-| `flow/` | floorplan, power grid, scan and placement scripts of each level, as hooks on OpenROAD-flow-scripts |
-| `scripts/` | own checks (floorplan targets) |
+| `flow/` | floorplan, power grid, scan, placement, clock-tree, routing and view scripts of each level, as hooks on OpenROAD-flow-scripts |
+| `scripts/` | own checks: floorplan and target checks, flat timing (`checks/`), gate-level benches (`gatesim/`), IR maps and sum |
+| `power/` | the UPF of both levels, the bump view and its generator |
 | `signoff/` | sign-off configuration of each level, locked limits, open items |
 | `doc/` | the plan, the interface specification, the design review |
 | `runs/` | the run table and a record of each run that decided something |
@@ -59,17 +65,28 @@ each step, and its version, is in `tools/README.rst`.
 
 The project needs the machine's sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`,
-Verilator 5, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), and
-OpenROAD for pictures.
+Verilator 5, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),
+OpenROAD for pictures, OpenSTA (`sta`) for flat timing, and Python 3 with
+NumPy and matplotlib for the bump view and the IR maps.
 
 ## Test
 
     bash .ci/run
 
 runs the steps of `make ci` one by one and counts them: the unit tests, the
-reference model's self-test, the bench in four states, the sign-off command's
-lock, design, bench and mutant checks at both levels, the flow at full size
-through placement at both levels, equivalence of each placed netlist with its
-RTL, placed slack against `signoff/pending`, the floorplan checks (and their
-failure on a spoiled floorplan), and `signoff run --early` on each placed
-level.
+reference model's self-test, the write-latency check, the bench in four
+states, the sign-off command's lock, design, bench and mutant checks at both
+levels, the flow at full size through the clock tree, detailed routing, fill
+and GDS at both levels (`make flow`), equivalence of each placed netlist with
+its RTL, placed slack against `signoff/pending`, the floorplan checks and the
+target checks on the final layouts (each with its failure on a spoiled
+input), the scan shift through every chain of both final netlists (and its
+failure on a broken link), and `signoff run --early` on each placed level.
+
+`make signoff` builds both levels to GDS, gathers the hand-off views
+(`make handoff`), runs the sign-off command whole on the slice and then on
+the top with `--record`, and then the project's own checks: the write
+latency, the scan shift, the power-off simulation, flat timing across the
+hierarchy, the utilisation, channel and SLVT targets, the UPF against the
+layout, the IR maps and the IR sum of both levels. Each own check also runs
+on a spoiled input, where it must fail.
