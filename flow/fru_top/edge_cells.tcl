@@ -224,6 +224,19 @@ foreach inst [$block getInsts] {
 set gather_x [expr {[tcl::mathop::+ {*}$buffer_xs] / [llength $buffer_xs]}]
 set gather_y [expr {[tcl::mathop::+ {*}$buffer_ys] / [llength $buffer_ys]}]
 
+# Each slice output must reach its clamp gate alone, since anything between them sits on
+# VDD with a floating input while VDD_SW is off. Repair would put its hold buffers there.
+set isolated 0
+foreach index {0 1 2 3} {
+  foreach iterm [[$block findInst u_slice_$index] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr isolated
+    }
+  }
+}
+puts "edge_cells: $isolated slice output nets kept as they are"
+
 set placed 0
 set band_stages 0
 foreach index {0 1 2 3} {

@@ -72,14 +72,17 @@ set map_height [expr {[[[lindex $maps 0] getMaster] getHeight] / $microns}]
 set buffer_width [expr {[[[lindex $buffers 0] getMaster] getWidth] / $microns}]
 set buffer_height [expr {[[[lindex $buffers 0] getMaster] getHeight] / $microns}]
 
+# Stacked SRAMs keep two rows between them, since the lowest pin of the upper one is too
+# close to the one below for the router to reach it within the spacing rule
+set stack_gap 0.54
 set map_left 30.024
 set map_bottom [expr {round(($die_height / 2 - $map_height) / 0.27) * 0.27}]
-place_locked [lindex $maps 0] $map_left [expr {$map_bottom + $map_height}] MY
+place_locked [lindex $maps 0] $map_left [expr {$map_bottom + $map_height + $stack_gap}] MY
 place_locked [lindex $maps 1] $map_left $map_bottom MY
 
 set buffer_left [expr {$map_left + $map_width + $channel}]
 set buffer_bottom [expr {round(($die_height / 2 - $buffer_height) / 0.27) * 0.27}]
-foreach {west east} $buffers y [list [expr {$buffer_bottom + $buffer_height}] $buffer_bottom] {
+foreach {west east} $buffers y [list [expr {$buffer_bottom + $buffer_height + $stack_gap}] $buffer_bottom] {
   place_locked $west $buffer_left $y MY
   place_locked $east [expr {$buffer_left + $buffer_width + $channel}] $y R0
 }

@@ -55,6 +55,10 @@ proc stitch_scan_chains {} {
       error "scan: scan_out\[$chain\] is not driven from the slices"
     }
     $scan_out disconnect
+    # The net keeps the port's name, which would read as a second driver of the port
+    if {[$previous getName] eq [$scan_out getName]} {
+      $previous rename "scan_head_$chain"
+    }
     foreach inst $walk {
       set scan_input [$inst findITerm SI]
       $scan_input disconnect
