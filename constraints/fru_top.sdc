@@ -22,7 +22,6 @@ create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -73,15 +72,14 @@ switch $mode {
       set_false_path -setup -to $scan_inputs
     }
   }
-  func {
+  func - slice_off {
     # Functional mode holds the scan chains, clamp override and reset bypass out of the way
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-  }
-  slice_off {
-    # Functional mode holds the scan chains, clamp override and reset bypass out of the way
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
+    # With scan_en at 0 every scan cell stores D, and a value at SI is never captured. The
+    # library's SI checks carry no condition on SE, so the paths into them are false here
+    # (the bench asserts scan_en low in every functional run); the shift mode times them.
+    set_false_path -to [concat [get_pins -hierarchical */SI] [get_pins u_slice_*/scan_in*]]
   }
   shift {
     # Scan shift: every flop takes its scan input, the clamps are open and the resets follow the pins

@@ -139,6 +139,14 @@ module fru_tb;
 
   always @(posedge clk_core) cycle <= cycle + 1;
 
+  // The functional sign-off modes take the scan inputs as false paths, which holds only
+  // while scan_en and test_mode stay low in functional operation
+  always @(posedge clk_core) begin
+    if (scan_en !== 1'b0 || test_mode !== 1'b0) begin
+      bench_fail("scan_en or test_mode is not 0 in a functional run");
+    end
+  end
+
   // PMIC: rail_good follows rail_off_req after a delay, or drops at once on a fault
   real rail_fall_ns;
   real rail_rise_ns;
