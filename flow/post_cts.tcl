@@ -72,6 +72,16 @@ source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Input ports keep their own buffer: repair would move loads onto a port's net
+if {[info exists ::env(KEEP_PORT_NETS)] && $::env(KEEP_PORT_NETS)} {
+  foreach port [all_inputs] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
 detailed_placement

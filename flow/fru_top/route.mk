@@ -8,3 +8,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
+
+# Input ports keep their own buffer through repair
+export KEEP_PORT_NETS = 1
