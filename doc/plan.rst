@@ -845,23 +845,23 @@ through detailed routing at every level.
 Measured
 --------
 
-Figures from placement (run r04, ideal clocks), the write-latency check and
-the bench's workload run on the RTL; the others stay empty until the run that measures them is recorded.
+Figures from the final layouts (slice run r08, top runs r11 and r15), the
+sign-off runs, the own checks and the bench's workload run on the RTL.
 
 ===============================  ==========  ==============  ==============
 figure                           target      slice           top
 ===============================  ==========  ==============  ==============
-synthesized cells                60k / 30k   53,157          19,179
-cell area after synthesis (um2)  9,500 est.  8,703           2,850
-utilisation                      63%         63.0%           69% placed
-die or core (um)                 1130 x 188  239.5 x 136.1   1174.7 x 188.2
-setup WNS, func, slow (ps)       >= 0        0 (+13.7)       0 (+8.7)
-hold WNS, func, fast (ps)        >= 0        0               -4.5
-port register spread (ps)        <= 30       --              --
-SLVT share                       <= 32%      9.8%            13.0%
-IR drop VDD_SW                   0.6 / 1.8%  --              --
-IR drop VDD                      1.8%        --              --
+synthesized cells                60k / 30k   53,148          about 20,000
+placed cells (final)                         64,259          47,569
+utilisation                      63%         63.4%           --
+die (um)                         6:1 strip   251.6 x 138.2   1,214.5 x 218.2
+setup WNS, func, slow (ps)       >= 0        +20.2           -123 (r15)
+hold WNS, func, fast (ps)        >= 0        +0.9            -0.7 (r15)
+port register spread (ps)        <= 37       14.4 (r06)      39.4 (r11)
+clock slew at TT (ps)            <= 60       75.9            passes (r11)
+SLVT share                       <= 32%      9.4%            28.6%
+IR drop, own share               0.6 / 1.8%  passes (r08)    3.08% VDD (r11)
 write latency (cycles)           <= 6        6 (RTL)         6 (RTL)
-pixels_per_kcycle                >= 6,214    7,308 (RTL)     7,308 (RTL)
-workload power (mW)                          --              --
+pixels_per_kcycle                >= 6,214    7,301 (RTL)     7,301 (RTL)
+workload power (mW)                          97.0 (r06)      --
 ===============================  ==========  ==============  ==============

@@ -9,3 +9,8 @@ r04,fru_slice,placement,d06e62d,b32c97b,0.0,0.0,0.0,,,21036,57954,9.8,slice rese
 r04,fru_top,placement,d06e62d,b32c97b,0.0,0.0,-4.5,,,150576,26915,13.0,rst_core_n beside the fabric port; slice reset registers and band registers of the returns locked; see r04_edge_registers.rst
 r05,fru_slice,placement,6c9068e,6c9068e,0.0,0.0,0.0,,,21036,57954,9.8,CI run on a clean clone; same as r04
 r05,fru_top,placement,6c9068e,6c9068e,-1.2,-1.2,-7.6,,,150521,26623,12.4,CI run on a clean clone after test mode gates rail_off_req; the return hop into output buffer 1 moved from +8.7 to -1.2 ps
+r06,fru_slice,route,0a965ab,36924b6,18.4,0.0,6.8,,1,21392,62588,9.4,first routed slice and whole sign-off (108 min); fails equiv rtl structure routing ir record; see r06_slice_routed.rst
+r08,fru_slice,route,0a965ab,36924b6,20.2,0.0,0.9,,0,21531,64259,9.4,floorplan at 60.5% (final 63.4%); M5 straps every 2.7 um; SRAM stack gap; partial sign-off passes the r06 failures; clock slew 75.9 ps at TT open
+r09,fru_top,route,0a965ab,36924b6,-66.5,,,59600,122078,,,,25 um bands overflow; see r09_top_routed.rst
+r11,fru_top,route,0a965ab,36924b6,-1618.4,-24130,,91,3,,47569,26.7,40 um bands and a soft blockage over the slices; whole sign-off with scan inputs timed at speed; IR 3.08% VDD
+r15,fru_top,route,373380d,373380d,-123.0,-40320,-0.7,,0,,47569,28.6,committed flow: isolation nets kept, SRAM gap, functional modes false into scan inputs; partial sign-off

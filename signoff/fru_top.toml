@@ -1,4 +1,4 @@
-include = "signoff/fru_top.limits.toml"
+include = ["signoff/fru_top.limits.toml", "signoff/fru_top.power.toml"]
 design = "design.json"
 
 [files]
@@ -52,6 +52,13 @@ reason = "address, data and read data stay held until the far side has seen the 
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 reason = "each reset asserts asynchronously and is released through a two-flop reset synchroniser in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_0.scan_in"]
+modes = ["func", "slice_off"]
+reason = "scan_in carries data only while scan_en is 1, which no functional mode has; with scan_en at 0 every scan cell takes D, so the first slice never captures scan_in, and the pin is bounded by the shift period only"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -9,33 +9,34 @@ pixels a clock to the display pipe. Four identical hardened slices
 (`fru_slice`, one per column strip) sit on the switchable rail VDD_SW inside
 the top (`fru_top`) on VDD, in ASAP7 at 1.35 GHz.
 
-![fru_top placed](doc/images/fru_top.png)
+![fru_top routed, run r15](doc/images/fru_top.png)
 
 ## Status
 
 The design is **not signed off**. Both levels reach GDS through the clock tree,
 detailed routing and fill, and the sign-off command has run whole at each
-level (the slice in run r06, the top in run r11); the slice's misses of r06
-were fixed and re-checked in r08. What is still missed stands in
-`signoff/pending` with its figure. The largest open item is the top's clock
-tree: the tree builder's own tree reaches the slices late and leaves the top
-about 70 ps short of the 740.7 ps clock after the tree (see
-`runs/r09_top_routed.rst`).
+level (the slice in run r06, the top in run r11); the misses that those runs
+found were fixed in the flow and re-checked on the later layouts by partial
+runs (r08 for the slice, r15 for the top). What is still missed stands in
+`signoff/pending` with its figure. The largest open items are the top's clock
+tree, whose skew leaves the top 123 ps short of the 740.7 ps clock at the slow
+corner, and the top's IR drop in the west end (see `runs/r09_top_routed.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 740.7 ps at SS, 5% OCV, extracted | setup +20.2 ps (SS), hold +0.9 ps (FF) | r08, sign-off |
-| core clock, top | 740.7 ps | see `signoff/pending` (about -70 ps after the tree in the flow) | r11 |
+| core clock, top | 740.7 ps at SS, 5% OCV, extracted | setup -123 ps (SS, 974 endpoints), hold -0.7 ps (FF, one endpoint) | r15, sign-off |
 | clock slew at the registers (ASAP7) | at most 60 ps at TT | slice 75.9 ps on 51 of 14,808 pins (open) | r08 |
 | throughput, peak workload | at least 6,214 pixels per 1000 cycles | 7,301 | bench `workload`, RTL |
 | fabric port to farthest line-buffer write | at most 6 cycles | 6 | `tests/latency/run.sh`, RTL |
 | slice utilisation | 63% | 63.4% in the final layout | r08, `make check-targets` |
-| channels between slices | at most 12 um | 11.98 um | r11, `make check-targets` |
-| SLVT share | at most 32% of cells | slice 9.4%, top 26.7% | r08, r11, `make check-targets` |
-| die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r11 |
+| channels between slices | at most 12 um | 11.98 um | r15, `make check-targets` |
+| SLVT share | at most 32% of cells | slice 9.4%, top 28.6% | r08, r15, `make check-targets` |
+| die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r15 |
+| static IR drop, top | 1.8% | VDD 3.08%, VSS 2.43%, VDD_SW passes (open) | r11 |
 | static IR drop, slice share | 0.6% | passes (sign-off `ir`, fed at the top's strap landings) | r08 |
-| scan shift through every chain | all chains | 8 chains of 8,126 to 8,201 cells pass at the top, 8 of 1,851 in the slice | `make scan-shift` |
-| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes on the final top netlist | `make power-off` |
+| scan shift through every chain | all chains | 8 chains of 8,157 cells pass at the top (r15), 8 of 1,851 in the slice | `make scan-shift` |
+| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes on the final top netlist of r11 | `make power-off` |
 | line and branch coverage | at least 90% | slice 100% / 99.4%, top 99.7% / 99.2% | sign-off `coverage` |
 | sign-off at both levels | SIGNOFF PASS | open, see `signoff/pending` | r06, r08, r11 |
 
