@@ -61,7 +61,6 @@ module fru_seq (
   logic        drain_expired;
   logic        clamp_hold_n;
   logic        slice_reset_hold_n;
-  logic        slice_clock_hold;
 
   logic powered;
   logic drained;
@@ -174,7 +173,7 @@ module fru_seq (
       rail_off_hold <= 1'b1;
       clamp_hold_n <= 1'b0;
       slice_reset_hold_n <= 1'b0;
-      slice_clock_hold <= 1'b0;
+      slice_clock_enable <= 4'h0;
       slice_run <= 1'b0;
       seq_admit <= 1'b0;
       seq_flush <= 1'b1;
@@ -183,7 +182,9 @@ module fru_seq (
       abort_pulse <= 1'b0;
     end else begin
       rail_off_hold <= ~next_powered & ~(state == STATE_RISE_WAIT & fov_enable);
-      slice_clock_hold <= next_powered | (state == STATE_RISE_WAIT & fov_enable & rail_good_sync);
+      // One copy per slice, each placed beside its slice's clock gate, which the tree
+      // clocks well ahead of the top's registers
+      slice_clock_enable <= {4{next_powered | (state == STATE_RISE_WAIT & fov_enable & rail_good_sync)}};
       if (!next_powered) begin
         clamp_hold_n <= 1'b0;
         slice_reset_hold_n <= 1'b0;
@@ -209,17 +210,14 @@ module fru_seq (
     end
   end
 
-  // Slice resets and clock enables, one register each per slice, placed beside
-  // the slice. Each copies its hold register with no logic between, so the wire
-  // across the die has a cycle to itself, and the clock enable reaches the slice's
-  // clock gate, which the tree clocks well ahead of the top's registers, from
-  // close by. Both copies lag by the same cycle, so the slice still sees 16 clocks
-  // in reset, and a reset copy falls as the slice clock stops.
+  // Slice resets, one register per slice, placed beside the slice. Each copies
+  // the hold register with no logic between, so the wire across the die has a
+  // cycle to itself. A copy falls a cycle after the hold register, when the
+  // slice clock has already stopped.
   logic [3:0] slice_reset_n;
 
   always_ff @(posedge clk) begin
     slice_reset_n <= {4{slice_reset_hold_n}};
-    slice_clock_enable <= {4{slice_clock_hold}};
   end
 
   // Test mode opens the clamps and releases the slice resets
