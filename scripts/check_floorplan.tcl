@@ -20,10 +20,11 @@ set microns 1000.0
 # the core reset with the fabric port.
 # The slice's floorplan aims below the 63% of the specification, since repair, the clock
 # tree and hold buffers add the rest by the final layout, where the 63% is checked.
+set floorplan_utilization [expr {[info exists ::env(CORE_UTILIZATION_TARGET)] ? $::env(CORE_UTILIZATION_TARGET) : 0.0}]
 dict set targets fru_slice [subst -nocommands {
   max_layer M6
   supply_pin_layers {M6}
-  utilization $::env(CORE_UTILIZATION_TARGET)
+  utilization $floorplan_utilization
   utilization_tolerance 1.0
   edges {north {in_* clk rst_n scan_en test_mode scan_in*} south {out_* idle line_grant scan_out*}}
 }]
