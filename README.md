@@ -36,7 +36,7 @@ corner, and the top's IR drop in the west end (see `runs/r09_top_routed.rst`).
 | static IR drop, top | 1.8% | VDD 3.08%, VSS 2.43%, VDD_SW passes (open) | r11 |
 | static IR drop, slice share | 0.6% | passes (sign-off `ir`, fed at the top's strap landings) | r08 |
 | scan shift through every chain | all chains | 8 chains of 8,157 cells pass at the top (r15), 8 of 1,851 in the slice | `make scan-shift` |
-| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes on the final top netlist of r11 | `make power-off` |
+| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes on the final top netlists of r11 and r15 | `make power-off` |
 | line and branch coverage | at least 90% | slice 100% / 99.4%, top 99.7% / 99.2% | sign-off `coverage` |
 | sign-off at both levels | SIGNOFF PASS | open, see `signoff/pending` | r06, r08, r11 |
 
