@@ -64,7 +64,10 @@ parasitics, sdc, constrained, exceptions and LVS passed. It failed:
 
 plus the crossing check (scan_in into the first slice, now listed as static;
 the held data leaving through chain 7's scan_out; the raw register-port reset
-reaching the front end) and, at the time of this record, DRC still running.
+reaching the front end) and ``levels`` (no run of the slice's own has judged
+its current GDS under build/signoff/fru_slice). DRC passed on 537 of the die's
+2,684 windows. The whole run took 123 minutes; its 14 figures are in
+runs/signoff.csv (workload power 97.0 mW).
 
 r12 to r15. The isolation fix and the scan head names (r12), the SRAM gap
 (r13, no router marker), then the functional modes' false paths into the scan
@@ -83,7 +86,10 @@ the scan links:
 The worst functional paths run from the distribution's registers to slice 3's
 inputs: the tree reaches the slice pins some 300 ps before the top's registers
 on average, but unevenly. ``make upf-check``, ``make check-targets`` and
-``make scan-shift`` pass on r15 (8 chains of 8,157 cells).
+``make scan-shift`` and ``make power-off`` pass on r15 (8 chains of 8,157
+cells). Run r16, the flow on the last RTL (the per-slice clock enables computed
+as the single one was), routed with no marker and read -64.2 ps after the tree;
+it had no sign-off run.
 
 ====================  ========  ========  ========  ========  ========
 figure                r08       r09       r10       r11       r15
