@@ -58,6 +58,18 @@ set_max_delay -ignore_clock_latency $core_period -to [get_ports rail_off_req]
 set_false_path -hold -to [get_ports rail_off_req]
 
 # Test inputs
+# The scan cells of one clock, by input pin (SI or D)
+proc scan_cell_pins {clock pin} {
+  set pins {}
+  foreach data_pin [all_registers -clock $clock -data_pins] {
+    if {[get_property $data_pin lib_pin_name] eq $pin
+        && [string match SDF* [get_property [get_cells -of_objects $data_pin] ref_name]]} {
+      lappend pins $data_pin
+    }
+  }
+  return $pins
+}
+
 # The layout is timed as func with scan_en free, so that the scan paths get their hold repair
 switch $mode {
   layout {
@@ -77,14 +89,35 @@ switch $mode {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
     # With scan_en at 0 every scan cell stores D, and a value at SI is never captured. The
-    # library's SI checks carry no condition on SE, so the paths into them are false here
-    # (the bench asserts scan_en low in every functional run); the shift mode times them.
-    set_false_path -to [concat [get_pins -hierarchical */SI] [get_pins u_slice_*/scan_in*]]
+    # library's SI checks carry no condition on SE, so the paths into them from their own
+    # clock are false here (the bench asserts scan_en low in every functional run); the shift
+    # mode times them. Where a chain passes from one clock to the other, the link keeps the
+    # crossing's bound above.
+    foreach clock {clk_core clk_reg} {
+      set scan_inputs [scan_cell_pins $clock SI]
+      if {$clock eq "clk_core"} {
+        set scan_inputs [concat $scan_inputs [get_pins -quiet u_slice_*/scan_in*]]
+      }
+      if {[llength $scan_inputs]} {
+        set_false_path -from [get_clocks $clock] -to $scan_inputs
+      }
+    }
   }
   shift {
     # Scan shift: every flop takes its scan input, the clamps are open and the resets follow the pins
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+    # With scan_en at 1 every scan cell stores SI, and a value at D is never captured (the scan
+    # shift simulation shifts every chain of the final netlist with scan_en high). The register
+    # port's crossing into clk_core, and back, carries no shift data: its paths into D keep the
+    # crossing's bound of one period, and hold across it means nothing, as in func.
+    foreach {from to} {clk_reg clk_core clk_core clk_reg} {
+      set data_inputs [scan_cell_pins $to D]
+      if {[llength $data_inputs]} {
+        set_max_delay -ignore_clock_latency $core_period -from [get_clocks $from] -to $data_inputs
+        set_false_path -hold -from [get_clocks $from] -to $data_inputs
+      }
+    }
   }
 }
 
@@ -153,8 +186,14 @@ set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set test_budget [expr {0.1 * $core_period}]
 set_input_delay {*}$core_reference -max $test_budget $test_inputs
 set_input_delay {*}$core_reference -min 0 $test_inputs
-set_output_delay {*}$core_reference -max $test_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
+# The last chain ends in the register port's flops, the only clk_reg cells, so its output
+# counts from clk_reg (layout's scan stitching puts the smaller clock domain last)
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set reg_scan_outputs [get_ports {scan_out[7]}]
+set_output_delay {*}$core_reference -max $test_budget $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+set_output_delay {*}$reg_reference -max $test_budget $reg_scan_outputs
+set_output_delay {*}$reg_reference -min 0 $reg_scan_outputs
 
 # Outside shift, scan data moves only while scan_en is 1, which no functional mode has, so
 # the scan ports are held to the shift period
