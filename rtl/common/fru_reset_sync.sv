@@ -19,7 +19,12 @@ module fru_reset_sync (
     end
   end
 
-  // Scan shift drives the reset from the pin so that chains stay controllable
-  assign sync_rst_n = test_mode ? async_rst_n : stage2;
+  // Scan shift drives the reset from the pin so that chains stay controllable. The selected
+  // reset is kept as a net of its own, so that synthesis builds the test multiplexer as a
+  // cell and does not fold it into the logic that the reset feeds: with test_mode at 0 the
+  // raw pin then stops at the multiplexer, and only the synchroniser stages see it.
+  (* keep *) logic selected_rst_n;
+  assign selected_rst_n = test_mode ? async_rst_n : stage2;
+  assign sync_rst_n = selected_rst_n;
 
 endmodule
