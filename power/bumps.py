@@ -8,6 +8,7 @@ from pathlib import Path
 
 PITCH = 50.0
 PAD = 25.0
+STEP = 2.5
 SLICE_MASTER = "fru_slice"
 
 
@@ -80,6 +81,29 @@ def nearest_point(wires, net, layer, x, y):
         if best is None or distance < best[0]:
             best = (distance, px, py)
     return best
+
+
+def points_under_pad(wires, net, layer, x, y):
+    """Points every STEP um along the centre lines of the net's straps on a layer, where they
+    cross the bump's pad: a bump meets every strap of its net under its pad, not one point."""
+    half = PAD / 2
+    points = []
+    for wire_layer, _, x1, y1, x2, y2 in wires.get(net, []):
+        if wire_layer != layer:
+            continue
+        if y1 == y2:
+            lo, hi = max(min(x1, x2), x - half), min(max(x1, x2), x + half)
+            if abs(y1 - y) > half or lo > hi:
+                continue
+            count = int((hi - lo) // STEP) + 1
+            points += [(lo + (hi - lo) * i / max(count - 1, 1), y1) for i in range(count)]
+        elif x1 == x2:
+            lo, hi = max(min(y1, y2), y - half), min(max(y1, y2), y + half)
+            if abs(x1 - x) > half or lo > hi:
+                continue
+            count = int((hi - lo) // STEP) + 1
+            points += [(x1, lo + (hi - lo) * i / max(count - 1, 1)) for i in range(count)]
+    return sorted(set((round(px, 3), round(py, 3)) for px, py in points))
 
 
 def bump_sites(die, blocks):
@@ -199,14 +223,15 @@ def main():
     top_sources = {}
     for site in sites:
         layer = top_layer(top_wires, site["net"])
-        found = nearest_point(top_wires, site["net"], layer, site["x"], site["y"]) if layer else None
-        if found is None or found[0] > PAD / 2:
+        points = points_under_pad(top_wires, site["net"], layer, site["x"], site["y"]) if layer else []
+        if not points:
             print(f"FAIL bump {site['name']} ({site['net']} at {site['x']:.3f} {site['y']:.3f}): "
                   f"no {site['net']} strap under its pad")
             failed = True
             continue
         site["layer"] = layer
-        top_sources.setdefault(site["net"], []).append((site["name"], layer, found[1], found[2]))
+        for px, py in points:
+            top_sources.setdefault(site["net"], []).append((site["name"], layer, px, py))
 
     # Slice: the bumps over each instance in its own coordinates; the block is signed off
     # with the instance whose bumps leave the farthest cell farthest from a bump
@@ -247,7 +272,8 @@ def main():
     Path(args.csv).write_text("\n".join(lines) + "\n")
 
     header = [f"# Power sources of fru_top at its bumps, {generated}",
-              f"# Bump pitch {PITCH:g} um, pad {PAD:g} um; each source is on the net's top strap under the pad."]
+              f"# Bump pitch {PITCH:g} um, pad {PAD:g} um; each bump feeds its net's top straps under its pad,",
+              f"# at points {STEP:g} um apart along each strap."]
     Path(args.top_toml).write_text(sources_toml(header, top_sources))
     if args.slice_feed == "bumps":
         header = [f"# Power sources of fru_slice at the bumps over {chosen}, in slice coordinates, {generated}"]
