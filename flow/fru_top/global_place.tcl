@@ -12,8 +12,11 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    continue
+  if {[llength $iterms] == 1} {
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      continue
+    }
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2 / $microns}]
