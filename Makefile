@@ -238,6 +238,18 @@ selftest:
 bench:
 	set -e; for run in $(BENCH_RUNS); do bash tb/run.sh $$run 1; done
 
+# Trial of hand-built clock trunks at the top against the builder's own tree, on the placed
+# top (scripts/trials/top_trunks.tcl); the flow does not use it
+TRUNK_TRIALS = builder fishbone listed express
+.PHONY: trunk-trial
+trunk-trial: $(fru_top_PLACED_DEF)
+	@mkdir -p build/trials
+	set -e; for trial in $(TRUNK_TRIALS); do \
+	  TRIAL=$$trial FLOW_HOME=$(FLOW_HOME) $(call pnr_script,scripts/trials/top_trunks.tcl) \
+	    > build/trials/trunks_$$trial.log 2>&1 || { tail -5 build/trials/trunks_$$trial.log; exit 1; }; \
+	  grep '^trunk_trial' build/trials/trunks_$$trial.log; \
+	done
+
 # Sign-off command: functional checks, and the early checks on each placed level
 SIGNOFF_FUNCTION = lock,design,bench,mutants
 
