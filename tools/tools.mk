@@ -9,7 +9,10 @@ SYNTH_SCRIPTS = tools/synth.tcl
 
 # Layout: the stock flow and our own scripts run on the layout tool
 PNR_EXE = /usr/local/bin/laypnr
-ORFS_TOOL = OPENROAD_EXE=$(PNR_EXE) POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/post_route.tcl
+# A level's own settings of the layout tool, if it has any, are read by its floorplan hook
+TOOL_SETTINGS = $(wildcard tools/settings_$(1).tcl)
+ORFS_TOOL = OPENROAD_EXE=$(PNR_EXE) POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/post_route.tcl \
+  LEVEL_TOOL_SETTINGS=$(addprefix $(CURDIR)/,$(TOOL_SETTINGS))
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1)
 
 # Simulation and equivalence
