@@ -71,7 +71,8 @@ build/$(1)/synth.v: build/$(1)/stamps/synth.digest
 # Floorplan: die, macros, pins, scan cells, taps and power grid
 build/$(1)/stamps/floorplan.digest: build/$(1)/synth.v $$($(1)_BLOCK_VIEWS) FORCE
 	$$(call digest,build/$(1)/synth.v $$($(1)_BLOCK_VIEWS) constraints/$(1).sdc flow/common.mk \
-	  flow/pre_floorplan.tcl flow/scan.tcl flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl))
+	  flow/pre_floorplan.tcl flow/scan.tcl flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) \
+	  $$(call TOOL_SETTINGS,$(1)))
 
 build/$(1)/floorplan.def: build/$(1)/stamps/floorplan.digest
 	rm -rf build/$(1)/orfs
@@ -122,15 +123,33 @@ build/$(1)/routed.odb: build/$(1)/stamps/route.digest
 	cp $$(call results,$(1))/5_route.sdc build/$(1)/routed.sdc
 	cp $$(call results,$(1))/5_route.odb $$@
 
-# Final database, netlist, parasitics and GDS
-build/$(1)/final.def: build/$(1)/routed.odb
-	cp build/$(1)/routed.odb $$(call results,$(1))/5_route.odb
+# Final database, netlist, parasitics and GDS, from the routed database or its ECO
+build/$(1)/final.def: $$($(1)_ROUTED)
+	cp $$($(1)_ROUTED) $$(call results,$(1))/5_route.odb
 	cp build/$(1)/routed.sdc $$(call results,$(1))/5_route.sdc
 	$$(call orfs_route,$(1)) do-finish do-gds $$($(1)_GDS_ARGS)
 	for kind in odb def v spef gds; do cp $$(call results,$(1))/6_final.$$$$kind build/$(1)/final.$$$$kind || exit 1; done
 endef
+fru_slice_ROUTED = build/fru_slice/routed.odb
+fru_top_ROUTED = build/fru_top/eco.odb
 $(eval $(call level_rules,fru_slice))
 $(eval $(call level_rules,fru_top))
+
+# ECO of the top on its routed database (tools/eco.tcl): setup and hold repair on extracted
+# parasitics, rerouted by the layout tool, then fill. The slice needs none.
+ECO_SETUP_MARGIN = 5
+ECO_HOLD_MARGIN = 8
+build/fru_top/stamps/eco.digest: build/fru_top/routed.odb FORCE
+	$(call digest,build/fru_top/routed.odb constraints/fru_top.sdc tools/eco.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+build/fru_top/eco.odb: build/fru_top/stamps/eco.digest
+	cp build/fru_top/routed.odb $(call results,fru_top)/5_route.odb
+	cp build/fru_top/routed.sdc $(call results,fru_top)/5_route.sdc
+	$(call orfs_route,fru_top) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl ECO_ODB=$(CURDIR)/$@.new \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > build/fru_top/eco.log 2>&1 \
+	  || { tail -20 build/fru_top/eco.log; exit 1; }
+	grep -E '^eco:|^worst slack|^tns' build/fru_top/eco.log
+	mv $@.new $@
 
 # Slice views for the top, one corner a session
 build/fru_slice/stamps/views.digest: build/fru_slice/final.def FORCE

@@ -137,3 +137,8 @@ place_edge_pins $display south M5 $start [expr {$start + [llength $display]}]
 set west [concat [bus scan_in] scan_en test_mode rst_reg_n reg_req reg_we [bus reg_addr] [bus reg_wdata] \
   reg_ack [bus reg_rdata] clk_reg clk_core rail_good rail_off_req [bus scan_out]]
 place_edge_pins [lreverse $west] west M4 5 [expr {$die_height - 5}]
+
+# The level's settings of the layout tool, kept in the database for the later steps
+if {[info exists ::env(LEVEL_TOOL_SETTINGS)] && $::env(LEVEL_TOOL_SETTINGS) ne ""} {
+  source $::env(LEVEL_TOOL_SETTINGS)
+}
