@@ -124,12 +124,10 @@ set middle [expr {($row_left + $row_right) / 2}]
 set half [expr {[llength $fabric] / 2.0}]
 place_edge_pins $fabric north M5 [expr {$middle - $half}] [expr {$middle + $half}]
 
-# Display port on the south edge from the west end's read-out strip eastwards. disp_ready
-# selects shift or load in all 720 bits of the display queue, whose registers sit at the west
-# end's south-east corner, so the control pins come first, nearest to them; in run r16 it
-# stood 120 um further east, in the middle of the data pins, and its paths missed by 61 ps.
+# Display port on the south edge from the west end's read-out strip eastwards
 set disp_data [bus disp_data]
-set display [concat disp_ready disp_valid disp_sof disp_eol disp_eye $disp_data]
+set display [concat [lrange $disp_data 0 119] disp_valid disp_ready disp_sof disp_eol disp_eye \
+  [lrange $disp_data 120 end]]
 set start [expr {$row_left - 25}]
 place_edge_pins $display south M5 $start [expr {$start + [llength $display]}]
 
