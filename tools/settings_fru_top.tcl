@@ -7,6 +7,6 @@
 # with room, where cell area counts for little, is 10 to 30.
 set_opt_config -area_per_period 20
 
-# Every port keeps a buffer of its own, at its pin: port buffering passed over fab_tvalid in
-# runs r11 to r18 (electrical/port_buffers)
-set_opt_config -keep_port_buffers 1
+# Ports keep the flow's own buffering: with -keep_port_buffers 1 (run r20) the input buffers
+# stood at their pins, and 331 fab_tdata paths and 27 fab_tvalid paths missed setup where run
+# r18 had none; the global placement hook buffers the one input that port buffering passes over
