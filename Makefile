@@ -270,7 +270,7 @@ trunk-trial: $(fru_top_PLACED_DEF)
 	done
 
 # Sign-off command: functional checks, and the early checks on each placed level
-SIGNOFF_FUNCTION = lock,design,bench,mutants
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function signoff-early check-slack
 signoff-function:
