@@ -505,15 +505,18 @@ wide and each band 40 um high.
 Slice outline
 ~~~~~~~~~~~~~
 
-The outline is set at RTL freeze from the measured cell area. After synthesis
-and the scan swap a slice has 9,997 um2 of cells, and its SRAMs take
+The outline is set at RTL freeze (commit 301d1ed, README) from the measured
+cell area. After synthesis and the scan swap a slice has 9,997 um2 of cells, and its SRAMs take
 6 x 16.72 x 84 + 3 x 16.72 x 42 = 10,534 um2. The clock tree, about 2,400 hold
 buffers and setup repair then add about 10% to the cells (run r06: 63.0% at
 the floorplan became 65.6% in the final layout). The floorplan therefore aims
 at 60.5%: (9,997 + 10,534) / 0.605 = 33,940 um2, with the height held at
 138.24 um so that the bands and bump rows stay put. That gives a core of
 249.43 x 136.08 um and a die of 251.59 x 138.24 um (34,779 um2), and the final
-layout measures 63.4% (run r08, ``make check-targets``).
+layout measures 63.4% (run r08) and 63.38% (run r17: 10,980 um2 of cells and
+10,534 um2 of SRAM in 33,942 um2 of core, ``make check-targets``). Four such
+slices with channels of 11.98 um between them (run r22, ``make
+check-targets``) give the top's die below.
 
 Inside the slice, a strip of 14 um along the north edge holds the input
 register, the FIFO and the credit return under the input pins. The SRAMs sit
@@ -635,22 +638,42 @@ bands, although none of them may be buffered over a slice.
 Clock structure
 ---------------
 
-The plan is two trunks from the west end, one along each band, with the slice
+The plan was two trunks from the west end, one along each band, with the slice
 pins counted as sinks with their own insertion delay from the slice's timing
 view, so that slice registers and top registers see about the same clock. The
-slice views carry that insertion as ``max_clock_tree_path`` (228 to 390 ps at
-the slow corner), and the tree builder balances against it.
+slice views carry that insertion as ``max_clock_tree_path``, and the tree
+builder balances against it.
 
-What is built so far is the tree builder's own tree. It starts at the west
-edge and branches from the middle of the row, so it reaches the slice clock
-gates at about 580 ps at the slow corner and then delays the top's registers
-by the slices' insertion, to 670 to 1,040 ps (runs r09 to r11). The long,
-uneven latency costs setup through on-chip variation, and a clock gate sits
-well ahead of its registers, which is why the display queue keeps its enable
-multiplexers and each slice's clock enable has its own register beside the
-slice's gate. Building the two trunks by hand (placed buffers, the sinks moved
-to their taps, then the builder on the tap nets alone) is the open step that
-should bring the top's registers to about 550 ps.
+The top keeps the tree builder's own tree, because hand-built trunks came out
+later in every form that was tried (``make trunk-trial``, which runs
+``scripts/trials/top_trunks.tcl`` on the placed top; figures of run r18 at
+the slow corner, estimated wires):
+
+================  ==============================  =====================
+structure         top registers (ps)              slice clock pins (ps)
+================  ==============================  =====================
+builder's tree    1,051 to 1,082                  729 to 736
+two trunks        1,239 to 1,266                  903 to 916
+two trunks,       302 to 1,273 (not balanced)     477 to 1,198
+builder below
+express trunk     1,214 to 1,244                  900 to 903
+to the gates
+================  ==============================  =====================
+
+"Two trunks" puts a BUFx12 every 130 um along each band and lets the builder
+balance the whole clock below and between them; "builder below" gives it only
+the nets under the trunks (``-clk_nets``), so that each is balanced on its
+own and the trunk's delay stands as skew; the express trunk feeds only the
+four slice clock gates. A clock wire here costs about 100 ps every 130 to
+200 um even when buffered, so the far slice's gate cannot be reached much
+sooner than the builder reaches it (620 to 735 ps), and the top's registers
+then wait the slice's own insertion (about 330 ps) on top. The builder's
+tree holds the registers within 28 to 31 ps of each other (CTS-0912, runs
+r18 and r19); its summary line reports about 340 ps of skew because it
+counts the slice clock gates, which it reaches that much earlier on purpose.
+A clock gate therefore sits well ahead of its registers, which is why the
+display queue keeps its enable multiplexers and each slice's clock enable has
+its own register beside the slice's gate.
 
 The SRAM clock pins are taken off the net before the tree is built and joined
 to the nearest leaf of the same net afterwards, so that the SRAMs are clocked
