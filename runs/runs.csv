@@ -14,3 +14,8 @@ r08,fru_slice,route,0a965ab,36924b6,20.2,0.0,0.9,,0,21531,64259,9.4,floorplan at
 r09,fru_top,route,0a965ab,36924b6,-66.5,,,59600,122078,,,,25 um bands overflow; see r09_top_routed.rst
 r11,fru_top,route,0a965ab,36924b6,-1618.4,-24130,,91,3,,47569,26.7,40 um bands and a soft blockage over the slices; whole sign-off with scan inputs timed at speed; IR 3.08% VDD
 r15,fru_top,route,373380d,373380d,-123.0,-40320,-0.7,,0,,47569,28.6,committed flow: isolation nets kept, SRAM gap, functional modes false into scan inputs; partial sign-off
+r17,fru_slice,route,301d1ed,08c3274,19.2,0.0,2.9,,0,21514,62517,9.9,tree from BUFx8 up; whole sign-off SIGNOFF PASS on its second run (the first failed only on a stale pending row); see r17_r22_closure.rst
+r18,fru_top,route,301d1ed,e3d3c7a,-47.0,,-26.5,,0,,,,own STA of the final SPEF; 480 of 491 setup misses from disp_ready; trunk trial on its placement
+r20,fru_top,route,301d1ed,c95af70,-44.5,,-44.1,,0,,,,disp_ready pin first and a buffer at every port pin: 331 fab_tdata misses; both taken back
+r21,fru_top,route,301d1ed,87b2f97,-42.7,,-32.2,,0,,,,area price 20; every ECO round undone
+r22,fru_top,route,301d1ed,7d799d0,-25.2,-440.2,4.2,,0,,44800,28.9,r18's flow with the ECO stage; own STA of the final SPEF; whole sign-off in runs/r17_r22_closure.rst

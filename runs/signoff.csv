@@ -1,13 +1,17 @@
 name,figure,value
-fru_slice,cell_area_um2,10997
+fru_slice,bench_pixels_per_kcycle,7301
+fru_slice,cell_area_um2,10980.4
 fru_slice,core_area_um2,33941.9
 fru_slice,die_area_um2,34779.2
 fru_slice,excepted_endpoints,0
 fru_slice,exceptions,5
-fru_slice,hold_slack_ns,0.000879
+fru_slice,hold_slack_ns,0.002898
 fru_slice,period_ns,0.7407
-fru_slice,setup_slack_ns,0.020151
+fru_slice,power_mw,96.6978
+fru_slice,setup_slack_ns,0.019192
+fru_slice,synth_cells,53148
 fru_slice,timed_endpoints,64720
+fru_slice,wire_length_um,523256
 fru_top,bench_pixels_per_kcycle,7301
 fru_top,cell_area_um2,6162.76
 fru_top,core_area_um2,261857

@@ -1,0 +1,119 @@
+r17 to r22: the slice's final tree and whole sign-off, the top's constraints, tree trial and ECO
+=================================================================================================
+
+These runs follow the CI failure at commit 11b8e3b and the open items of runs
+r15 and r16 (``signoff/pending`` at that commit). The RTL change among them is
+commit 301d1ed (the reset synchroniser's test multiplexer kept as a net of its
+own); the RTL is frozen there (README, RTL freeze).
+
+CI at 11b8e3b
+-------------
+
+The clean-checkout CI of 11b8e3b failed one step, ``signoff run --early`` at
+the top, in ``constrained``: with every SI pin a full false path in func and
+slice_off, the chain link from a clk_core cell into a clk_reg cell lost the
+crossing's ``set_max_delay`` bound.
+
+::
+
+    fail crossings/func: clk_core to clk_reg: no bound on the paths to u_regs.reg_rdata[30]$_DFFE_PP_/SI
+
+The SI false paths now start only from the cell's own clock (commit c4134ee),
+and in shift the register port's D paths across the two clocks keep the
+crossing's bound with no hold, as in func. ``signoff run --early`` on the
+placed top then passed ``constrained`` (26 of 26), ``exceptions`` and ``sdc``.
+The same commit counts scan_out[7], whose chain ends in the register port's
+clk_reg cells, from clk_reg's mean arrival; that was the r15 output hold miss
+of -287 ps and the crossing item on ``u_regs.held_we``.
+
+r17: the slice
+--------------
+
+The slice's tree now starts at BUFx8 (commit 08c3274): in r08 the 51 clock
+pins over sign-off's 60 ps at the typical corner all hung on BUFx4 leaves with
+12 to 14 registers. r17 has a latency of 291 to 324 ps and 33.5 ps of skew at
+the tree (CTS-0901), and no clock pin over 58 ps at the typical corner by an own
+STA reading of the final SPEF.
+
+Whole sign-off of r17 (``signoff run signoff/fru_slice.toml -j 6 --record``,
+108 minutes): 27 checks passed, among them slack, clocks' slew and port skew,
+electrical, equiv, rtl, structure, crossings, routing, DRC (73 of 364 windows),
+LVS, power, IR, bench, coverage, mutants and the gate-level runs. The one
+failure was the stale pending row for the slew that the new tree had mended:
+
+::
+
+    FAIL  clocks       10 of 11 items passed, 2383 s
+            fail pending/slew/*: nothing fails under the pending row fru_slice:clocks:slew/*: remove the row
+    SIGNOFF FAIL fru_slice (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of r17 (report.json): setup +19.2 ps at SS, hold +2.9 ps at FF, clock
+slew 45.5 ps at TT, port register spread 21.5 ps (limit 37.0), latency 283 ps,
+power 96.7 mW, IR drop 0.51%. The row was removed and the slice's whole run
+repeated on the same layout and RTL (``-j 12 --record``, 56 minutes):
+
+::
+
+    PASS  clocks       10 of 10 items passed, 1450 s
+    PASS  mutants      2 of 2 items passed, 2994 s
+    PASS  gatesim      20 of 20 items passed, 3053 s
+    PASS  ir           2 of 2 items passed, 3128 s
+    SIGNOFF PASS fru_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slice is signed off on run r17: the same figures as above, coverage 100% of
+lines and 99.4% of branches, 90% of mutants caught, 0 DRC violations on the
+deck's windows and 0 router markers.
+
+r18 to r22: the top
+-------------------
+
+Each run takes the top from synthesis to GDS on the slice's r17 views.
+
+- r18: the constraints above, the reset multiplexer kept (the crossing check
+  had found the raw rst_reg_n folded into an OA332 with the front end's reset
+  logic), a buffer after global placement on any input that port buffering
+  passed over (fab_tvalid since r11), and the builder's skew bounded at 50 ps.
+  The builder reports 28.4 ps of skew between registers (CTS-0912); the 342 ps
+  of its summary line is the slice clock gates, reached 373 ps before the last
+  register for the slices' own insertion. Routed with no marker. Own STA of
+  the final SPEF: setup -47.0 ps at SS in func, 491 endpoints, 480 of them
+  from ``disp_ready`` into the display queue; hold -26.5 ps at FF on one.
+- Trunk trial on the r18 placement (``make trunk-trial``, doc/plan.rst, Clock
+  structure): the builder's own tree clocks the top's registers at 1,051 to
+  1,082 ps, two hand-built trunks at 1,239 to 1,266, an express trunk to the
+  slice gates at 1,214 to 1,244; trunks with the builder below them alone
+  spread the registers from 302 to 1,273 ps. The flow keeps the builder's tree.
+- r19 (stopped after the tree) and r20: ``disp_ready`` first on the south
+  edge, next to the queue; with it a buffer at every port's pin and a higher
+  area price of speed. r20: setup -44.5 ps at SS (1,114 endpoints: 716 from
+  ``disp_ready``, 331 from ``fab_tdata``), hold -44.1 ps at FF on 343 queue
+  paths. The pin and the port buffers were taken back.
+- r21: the area price alone (20 in place of the default). Setup -42.7 ps at SS
+  (557 endpoints, 511 from ``disp_ready``), hold -32.2 ps at FF on 30.
+- ECO stage (commit 28e19ee): tools/eco.tcl repairs setup and hold on the routed
+  database with rerouting and extraction by the layout tool, then fill and the
+  router's last pass. On r21 every round that mended hold cost more setup than
+  it won and was undone. r22 is r18's flow with the ECO stage, and the ECO
+  keeps its second round:
+
+::
+
+    [INFO RCX-0910] Routed: setup slack -54.420, total -10653.701, hold slack -24.034, pins at or over limits 34.
+    [INFO RCX-0911] Round 2 kept: setup slack -32.663, total -4352.267, hold slack 7.381, pins at or over limits 33.
+    eco: 0 router markers left
+
+Why ``disp_ready`` misses
+-------------------------
+
+The port's budget is 330 ps of the 740.7 ps period, counted from the mean clock
+arrival at the port registers, which sign-off's constraints take from a
+reference register's clock pin. With a tree about 1 ns deep and 5% derates, the
+reference reads late and the queue's clock early: in r20 1,106 ps against
+977 ps, so 129 ps of the 411 ps are gone before the path starts, and as much
+again on the hold side at the fast corner. The 720 queue registers each take
+``disp_ready`` through a shift-or-load multiplexer, and that fan-out does not
+fit the window that is left, on either side; moving the pin did not help
+(r20). The remedy is in the RTL (a queue whose data registers do not depend on
+``disp_ready``, so that it reaches a few pointer and valid registers only), or a
+shallower tree; neither is in this session, and the misses stand in
+``signoff/pending``.
