@@ -99,7 +99,7 @@ build/$(1)/placed.def: build/$(1)/stamps/place.digest
 # Clock tree, with hold and setup repair on the built tree
 build/$(1)/stamps/cts.digest: build/$(1)/placed.def FORCE
 	$$(call digest,build/$(1)/placed.def constraints/$(1).sdc flow/route.mk flow/$(1)/route.mk \
-	  flow/pre_cts.tcl flow/post_cts.tcl)
+	  flow/pre_cts.tcl flow/post_cts.tcl $$(call TOOL_CTS,$(1)))
 
 # Each stage starts from the saved database of the one before, since a new floorplan
 # empties the flow's folder while an unchanged placement is kept
@@ -258,13 +258,13 @@ bench:
 	set -e; for run in $(BENCH_RUNS); do bash tb/run.sh $$run 1; done
 
 # Trial of hand-built clock trunks at the top against the builder's own tree, on the placed
-# top (scripts/trials/top_trunks.tcl); the flow does not use it
+# top (tools/top_trunks.tcl); the flow does not use it
 TRUNK_TRIALS = builder fishbone listed express
 .PHONY: trunk-trial
 trunk-trial: $(fru_top_PLACED_DEF)
 	@mkdir -p build/trials
 	set -e; for trial in $(TRUNK_TRIALS); do \
-	  TRIAL=$$trial FLOW_HOME=$(FLOW_HOME) $(call pnr_script,scripts/trials/top_trunks.tcl) \
+	  TRIAL=$$trial FLOW_HOME=$(FLOW_HOME) $(call pnr_script,tools/top_trunks.tcl) \
 	    > build/trials/trunks_$$trial.log 2>&1 || { tail -5 build/trials/trunks_$$trial.log; exit 1; }; \
 	  grep '^trunk_trial' build/trials/trunks_$$trial.log; \
 	done

@@ -668,8 +668,8 @@ four slice clock gates. A clock wire here costs about 100 ps every 130 to
 200 um even when buffered, so the far slice's gate cannot be reached much
 sooner than the builder reaches it (620 to 735 ps), and the top's registers
 then wait the slice's own insertion (about 330 ps) on top. The builder's
-tree holds the registers within 28 to 31 ps of each other (CTS-0912, runs
-r18 and r19); its summary line reports about 340 ps of skew because it
+tree holds the registers within 28 to 34 ps of each other (runs r18 to r22;
+the builder's lines are in tools/log_excerpts.rst); its summary line reports about 340 ps of skew because it
 counts the slice clock gates, which it reaches that much earlier on purpose.
 A clock gate therefore sits well ahead of its registers, which is why the
 display queue keeps its enable multiplexers and each slice's clock enable has

@@ -12,10 +12,7 @@ The tree builder made a 7-level tree of LVT buffers for 14,808 flops, and the
 nine SRAM clock pins were set aside before it and joined to the nearest leaf
 after it, so that they share the registers' tree:
 
-::
-
-    [INFO CTS-0901]  Latency 284.6 - 321.0 ps, skew 36.4 ps, largest slew at a register 39.1 ps
-    post_cts: u_lb.g_own\[2\].u_sram.u_ram clk on clknet_leaf_353_clk, 11.1 um away
+(The layout tool's lines for this are in tools/log_excerpts.rst, r06.)
 
 What failed in r06 and what changed:
 

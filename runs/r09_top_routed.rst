@@ -23,11 +23,7 @@ cells at the pins. Global routing overflow fell from 59,600 tracks to 91, and
 detailed routing left 3 markers, each an M4 spacing at the lowest pin of a
 stacked SRAM in the west end, as in the slice before its banks got a gap.
 
-::
-
-    [INFO GRT-9038] Overflow: 59600 tracks on 36240 gcell edges, 2745 edges short of tracks.   (r09)
-    [INFO GRT-9038] Overflow: 91 tracks on 91 gcell edges, 0 edges short of tracks.           (r11)
-    post_route: 3 router markers left                                                          (r11)
+(The layout tool's lines for this are in tools/log_excerpts.rst, r09 to r11.)
 
 Clock tree. The tree builder reaches the slice clock gates at about 580 ps and
 delays the top's registers by the slices' insertion, to 670 to 1,040 ps. After

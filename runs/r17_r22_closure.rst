@@ -32,7 +32,7 @@ r17: the slice
 The slice's tree now starts at BUFx8 (commit 08c3274): in r08 the 51 clock
 pins over sign-off's 60 ps at the typical corner all hung on BUFx4 leaves with
 12 to 14 registers. r17 has a latency of 291 to 324 ps and 33.5 ps of skew at
-the tree (CTS-0901), and no clock pin over 58 ps at the typical corner by an own
+the tree (tools/log_excerpts.rst, r17), and no clock pin over 58 ps at the typical corner by an own
 STA reading of the final SPEF.
 
 Whole sign-off of r17 (``signoff run signoff/fru_slice.toml -j 6 --record``,
@@ -73,7 +73,7 @@ Each run takes the top from synthesis to GDS on the slice's r17 views.
   had found the raw rst_reg_n folded into an OA332 with the front end's reset
   logic), a buffer after global placement on any input that port buffering
   passed over (fab_tvalid since r11), and the builder's skew bounded at 50 ps.
-  The builder reports 28.4 ps of skew between registers (CTS-0912); the 342 ps
+  The builder reports 28.4 ps of skew between registers; the 342 ps
   of its summary line is the slice clock gates, reached 373 ps before the last
   register for the slices' own insertion. Routed with no marker. Own STA of
   the final SPEF: setup -47.0 ps at SS in func, 491 endpoints, 480 of them
@@ -94,13 +94,9 @@ Each run takes the top from synthesis to GDS on the slice's r17 views.
   database with rerouting and extraction by the layout tool, then fill and the
   router's last pass. On r21 every round that mended hold cost more setup than
   it won and was undone. r22 is r18's flow with the ECO stage, and the ECO
-  keeps its second round:
-
-::
-
-    [INFO RCX-0910] Routed: setup slack -54.420, total -10653.701, hold slack -24.034, pins at or over limits 34.
-    [INFO RCX-0911] Round 2 kept: setup slack -32.663, total -4352.267, hold slack 7.381, pins at or over limits 33.
-    eco: 0 router markers left
+  keeps its second round: from setup -54.4 ps and hold -24.0 ps as routed to
+  setup -32.7 ps and hold +7.4 ps by the layout tool's own extraction, with no
+  router marker left (tools/log_excerpts.rst, r21 and r22).
 
 Why ``disp_ready`` misses
 -------------------------
