@@ -98,6 +98,61 @@ Each run takes the top from synthesis to GDS on the slice's r17 views.
   setup -32.7 ps and hold +7.4 ps by the layout tool's own extraction, with no
   router marker left (tools/log_excerpts.rst, r21 and r22).
 
+Whole sign-off of r22
+---------------------
+
+``signoff run signoff/fru_top.toml -j 12 --record`` on the r22 layout, after the
+slice's passing run (95 minutes):
+
+::
+
+    PASS  crossings    9 of 9 items passed, 896 s
+    PASS  lvs          7 of 7 items passed, 2695 s
+    FAIL  ir           1 of 4 items passed, 3028 s
+            fail drop/VDD_SW: 8.2616 % (at most 1.8), 57.8 mV at u_slice_0 (295.809, 109.477)
+            fail pending/drop/VDD: nothing fails under the pending row fru_top:ir:drop/VDD: remove the row
+            fail drop/VSS: 6.5023 % (at most 1.8), 45.5 mV at u_slice_1 (559.377, 109.093) [open: ...]
+    FAIL  electrical   18 of 19 items passed, 3421 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: fab_tvalid
+    OPEN  slack        61 of 63 items passed, 3422 s
+            fail setup/func/SS: -0.028491 ns (at least 0), disp_ready to u_disp_tx.entry_end[0]$_SDFFE_PP0P_/D; 597 of 8793 endpoints miss
+    FAIL  clocks       24 of 25 items passed, 3899 s
+            fail pending/port_skew/*: nothing fails under the pending row fru_top:clocks:port_skew/*: remove the row
+    PASS  drc          3 of 3 items passed, 5682 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL fru_top (not signed off): 25 passed; failed: ir, clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Passed: lock, size, structure, design, placement, equiv, rtl, crossings (the two
+items of r11 and r15 are gone), bench, grid, coverage (99.7% of lines, 99.2% of
+branches), gate-level runs, power (483 mW, each slice at its own run's 96.7 mW),
+macros, LVS, parasitics, corners, exceptions, constrained, sdc, mutants (26 of
+30, 86.7%), routing, DRC (537 of 2,684 windows), levels (the slice's run says
+PASS on the same GDS and RTL) and goals. Hold is met in every mode and corner
+(+4.4 ps at FF), as are clock slew (35.4 ps) and the port registers' spread.
+
+What it missed, and what ``signoff/pending`` now says:
+
+- setup: -28.5 ps at SS in func and slice_off (597 and 596 endpoints), all on
+  ``disp_ready`` (below). Listed; it was already open, so the check reads OPEN.
+- port buffer of ``fab_tvalid``: the global placement hook puts a BUFx3 on it
+  (its log says so), and the placement's repair takes it out again, so
+  ``placed.def`` already has the port on an AND2. The fix is to keep the port's
+  net from the moment the buffer goes in; listed.
+- IR: the command puts each slice's whole current at one node in the middle of
+  the slice (``ir/VDD_SW.voltage.csv`` has one row a slice; the four worst VSS
+  nodes are the four slice centres, 30 to 46 mV, against 16.4 mV at worst for
+  any top cell). That measures the spreading of 138 mA from one point of one
+  M6 strap, not the top's drop to the 27 M6 supply pins of each slice where
+  its straps land. Listed with the reason ``tool:``; no own check of the drop to
+  the landings stands in yet. VDD, which feeds the top's own cells, passes
+  (11.2 mV, 1.6%) since each bump now feeds its straps under the whole pad.
+- Two pending rows were stale (VDD drop and port register spread) and are
+  removed.
+
+IR maps of this run: doc/images/ir_fru_top_VDD.png, ir_fru_top_VSS.png and
+ir_fru_top_VDD_SW.png (the last shows only the four slice nodes that the command
+gives).
+
 Why ``disp_ready`` misses
 -------------------------
 

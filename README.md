@@ -9,36 +9,62 @@ pixels a clock to the display pipe. Four identical hardened slices
 (`fru_slice`, one per column strip) sit on the switchable rail VDD_SW inside
 the top (`fru_top`) on VDD, in ASAP7 at 1.35 GHz.
 
-![fru_top routed, run r15](doc/images/fru_top.png)
+![fru_top routed, run r22](doc/images/fru_top.png)
 
 ## Status
 
-The design is **not signed off**. Both levels reach GDS through the clock tree,
-detailed routing and fill, and the sign-off command has run whole at each
-level (the slice in run r06, the top in run r11); the misses that those runs
-found were fixed in the flow and re-checked on the later layouts by partial
-runs (r08 for the slice, r15 for the top). What is still missed stands in
-`signoff/pending` with its figure. The largest open items are the top's clock
-tree, whose skew leaves the top 123 ps short of the 740.7 ps clock at the slow
-corner, and the top's IR drop in the west end (see `runs/r09_top_routed.rst`).
+**The slice is signed off; the top is not.** `signoff run signoff/fru_slice.toml`
+passed whole on the slice's final layout, run r17 (SIGNOFF PASS, all 28 checks,
+every mode and corner). The top's final layout, run r22, has run whole too, and
+what it misses stands in `signoff/pending` with its figure: setup at the slow
+corner on the display port (`disp_ready` into the display queue, -28.5 ps), the
+port buffer of `fab_tvalid`, and the IR drop on VDD_SW and VSS, which the
+sign-off command reads at one point in the middle of each slice (listed as a
+limit of the command; see below). The records are `runs/r17_r22_closure.rst`
+and `runs/rtl_freeze.rst`.
+
+### RTL freeze
+
+The RTL of both levels is frozen at commit **301d1ed** (2026-12-26). The outline
+that 63% slice utilisation gives, derived from the measured cell area in
+`doc/plan.rst` (Slice outline, Die): slice die 251.59 x 138.24 um (34,779 um2),
+core 249.43 x 136.08 um, channels between slices 11.98 um, top die 1,214.5 x
+218.2 um. From here an RTL change needs a reason from a sign-off report, a review
+finding or a failing test, and its run record names it (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 740.7 ps at SS, 5% OCV, extracted | setup +20.2 ps (SS), hold +0.9 ps (FF) | r08, sign-off |
-| core clock, top | 740.7 ps at SS, 5% OCV, extracted | setup -123 ps (SS, 974 endpoints), hold -0.7 ps (FF, one endpoint) | r15, sign-off |
-| clock slew at the registers (ASAP7) | at most 60 ps at TT | slice 75.9 ps on 51 of 14,808 pins (open) | r08 |
+| core clock, slice | 740.7 ps at SS, 5% OCV, extracted | setup +19.2 ps (SS), hold +2.9 ps (FF) | r17, sign-off |
+| core clock, top | 740.7 ps at SS, 5% OCV, extracted | setup -28.5 ps (SS, 597 endpoints, `disp_ready`), hold met | r22, sign-off |
+| clock slew at the registers (ASAP7) | at most 60 ps at TT | slice 45.5 ps; top passes | r17, r22, sign-off |
+| port registers about their clock's mean | within 5% of the period (37.0 ps) | slice 21.5 ps; top passes | r17, r22, sign-off |
 | throughput, peak workload | at least 6,214 pixels per 1000 cycles | 7,301 | bench `workload`, RTL |
 | fabric port to farthest line-buffer write | at most 6 cycles | 6 | `tests/latency/run.sh`, RTL |
-| slice utilisation | 63% | 63.4% in the final layout | r08, `make check-targets` |
-| channels between slices | at most 12 um | 11.98 um | r15, `make check-targets` |
-| SLVT share | at most 32% of cells | slice 9.4%, top 28.6% | r08, r15, `make check-targets` |
-| die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r15 |
-| static IR drop, top | 1.8% | VDD 3.08%, VSS 2.43%, VDD_SW passes (open) | r11 |
-| static IR drop, slice share | 0.6% | passes (sign-off `ir`, fed at the top's strap landings) | r08 |
-| scan shift through every chain | all chains | 8 chains of 8,157 cells pass at the top (r15), 8 of 1,851 in the slice | `make scan-shift` |
-| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes on the final top netlists of r11 and r15 | `make power-off` |
-| line and branch coverage | at least 90% | slice 100% / 99.4%, top 99.7% / 99.2% | sign-off `coverage` |
-| sign-off at both levels | SIGNOFF PASS | open, see `signoff/pending` | r06, r08, r11 |
+| slice utilisation | 63% | 63.38% in the final layout | r17, `make check-targets` |
+| channels between slices | at most 12 um | 11.98 um | r22, `make check-targets` |
+| SLVT share | at most 32% of cells | slice 9.9%, top 28.9% | r17, r22, `make check-targets` |
+| die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r22 |
+| static IR drop, slice share | 0.6% | 0.51% (fed at the top's strap landings) | r17, sign-off |
+| static IR drop, top | 1.8% | VDD 1.6% (passes); VDD_SW 8.26% and VSS 6.50% at the single point where the command puts each slice's current (open) | r22, sign-off |
+| scan shift through every chain | all chains | 8 chains of 8,157 to 8,236 cells at the top, 8 of 1,851 in the slice | r22, r17, `make scan-shift` |
+| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes | r22, `make power-off` |
+| line and branch coverage | at least 90% | slice 100% / 99.4% | r17, sign-off `coverage` |
+| sign-off at both levels | SIGNOFF PASS | slice PASS (r17); top open, see `signoff/pending` | r17, r22 |
+
+The sign-off command's `ir` check puts each slice's whole current (96.7 mW from
+the slice's own run) at one node in the middle of the slice
+(`ir/VDD_SW.voltage.csv` has one row a slice, and the worst VSS points are the
+four slice centres), not over the slice's 27 M6 supply pins where the top's
+straps land. The top's own cells see at most 11.2 mV (1.6%) on VDD. These rows
+of `signoff/pending` start with `tool:`; no own check of the top's drop to the
+landing points stands in yet, and the IR sum of both levels (`make
+check-ir-sum`) fails on the command's figures.
+
+Flat timing across the hierarchy (`make flat-timing`) ran on the run r11
+netlists only. On the final netlists it did not finish: the constraints' port
+references (the sign-off command's mean-arrival procedure) took 442 s to read
+in the top alone, and the first flat session had not finished reading them
+after 88 minutes. It is listed open.
 
 ## Layout of the repository
 
@@ -76,9 +102,9 @@ NumPy and matplotlib for the bump view and the IR maps.
 
 runs the steps of `make ci` one by one and counts them: the unit tests, the
 reference model's self-test, the write-latency check, the bench in four
-states, the sign-off command's lock, design, bench and mutant checks at both
-levels, the flow at full size through the clock tree, detailed routing, fill
-and GDS at both levels (`make flow`), equivalence of each placed netlist with
+states, the sign-off command's lock, design, bench, coverage and mutant checks
+at both levels, the flow at full size through the clock tree, detailed routing,
+the top's ECO on its routed database, fill and GDS at both levels (`make flow`), equivalence of each placed netlist with
 its RTL, placed slack against `signoff/pending`, the floorplan checks and the
 target checks on the final layouts (each with its failure on a spoiled
 input), the scan shift through every chain of both final netlists (and its
