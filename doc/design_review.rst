@@ -117,7 +117,14 @@ First review
      - No fault. Budgets count from the mean clock arrival at the port
        registers, so insertion delay cancels. The port registers must stay
        within 30 ps of that mean, at the centre and the west end alike.
-     - sign-off clocks and slack checks on the routed top
+       Run r22 showed that it cancels only before derating: with 5% on a
+       tree about 935 ps deep, the reference register reads late and the
+       display queue's clock early, some 130 ps on each side, and
+       ``disp_ready`` into the queue misses setup by 28.5 ps
+       (runs/r17_r22_closure.rst); the port registers do stay within the
+       window.
+     - sign-off clocks and slack checks on the routed top (r22: clocks pass,
+       setup open)
 
 Second review
 -------------

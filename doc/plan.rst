@@ -646,7 +646,7 @@ builder balances against it.
 
 The top keeps the tree builder's own tree, because hand-built trunks came out
 later in every form that was tried (``make trunk-trial``, which runs
-``scripts/trials/top_trunks.tcl`` on the placed top; figures of run r18 at
+``tools/top_trunks.tcl`` on the placed top; figures of run r18 at
 the slow corner, estimated wires):
 
 ================  ==============================  =====================
