@@ -149,6 +149,19 @@ What it missed, and what ``signoff/pending`` now says:
 - Two pending rows were stale (VDD drop and port register spread) and are
   removed.
 
+With the pending rows updated, the checks that had failed were run again on
+the same layout (``signoff run signoff/fru_top.toml --only
+ir,clocks,electrical,slack -j 12``, its own ``--out``): every miss is now listed,
+and nothing is listed that does not fail.
+
+::
+
+    OPEN  ir           1 of 3 items passed, 1770 s
+    OPEN  electrical   18 of 19 items passed, 2198 s
+    OPEN  slack        61 of 63 items passed, 2198 s
+    PASS  clocks       24 of 24 items passed, 2602 s
+    SIGNOFF PARTIAL fru_top (not signed off): 1 passed; open: ir, slack, electrical; not run: ...
+
 IR maps of this run: doc/images/ir_fru_top_VDD.png, ir_fru_top_VSS.png and
 ir_fru_top_VDD_SW.png (the last shows only the four slice nodes that the command
 gives).
