@@ -42,8 +42,8 @@ check-targets-bad: $(call checks_def,fru_slice) $(call checks_def,fru_top)
 	done
 
 # Flat timing: the top's final netlist with the slice's in each of its four instances, each
-# level's extraction, one corner per session, two sessions at a time. The netlists and
-# extractions come with each level's final DEF.
+# level's extraction, one corner per session, two sessions at a time in the layout tool's
+# timer. The netlists and extractions come with each level's final DEF.
 flat-timing: build/fru_top/final.def build/fru_slice/final.def build/fru_slice/fru_slice_slow.lib \
   build/fru_slice/fru_slice_fast.lib
 	mkdir -p build/checks/flat
@@ -52,5 +52,6 @@ flat-timing: build/fru_top/final.def build/fru_slice/final.def build/fru_slice/f
 	python3 scripts/checks/flat_timing.py --libraries build/checks/flat/libraries.txt \
 	  --top-netlist build/fru_top/final.v --slice-netlist build/fru_slice/final.v \
 	  --top-spef build/fru_top/final.spef --slice-spef build/fru_slice/final.spef \
-	  --slice-view build/fru_slice/fru_slice_CORNER.lib --jobs 2 --threads $$(( ($(THREADS) + 1) / 2 )) \
+	  --slice-view build/fru_slice/fru_slice_CORNER.lib --jobs 2 \
+	  --command "$(PNR_EXE) -exit -no_init -threads $$(( ($(THREADS) + 1) / 2 ))" \
 	  --out build/checks/flat --table build/checks/flat_timing.txt

@@ -2,9 +2,9 @@
 """Flat timing of fru_top with its four slices, against each level alone, in every mode and corner."""
 
 import argparse
-import gzip
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -13,8 +13,12 @@ MODES = {"flat": ["func", "slice_off", "shift"],
          "fru_top": ["func", "slice_off", "shift"],
          "fru_slice": ["func", "shift"]}
 FIELDS = ["setup_wns", "setup_tns", "setup_failing", "hold_wns", "hold_tns", "hold_failing",
-          "into_setup", "into_hold", "out_setup", "out_hold", "clocks", "seconds"]
+          "into_setup", "into_hold", "out_setup", "out_hold", "inside_setup", "inside_hold",
+          "clocks", "seconds"]
+DIRECTIONS = {"all": "", "into": "into a slice", "from_slice": "out of a slice", "inside": "inside a slice"}
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
+REFERENCE_CLOCKS = ["clk_core", "clk_reg"]
+SPEF_WARNING = re.compile(r"^\[WARNING [A-Z]+-\d+\].*\.spef|^Warning \d+: \S+\.spef line")
 
 
 def read_libraries(path):
@@ -31,34 +35,9 @@ def read_libraries(path):
     return libraries
 
 
-def open_gate_arcs(paths, folder):
-    """Copies of the libraries whose clock gate keeps its falling arc only under a condition.
-
-    OpenSTA then passes no rising edge through a gate that is held open, as test_mode does
-    in shift, and every register behind it goes unclocked. The copies drop the condition.
-    """
-    condition = re.compile(r'(timing_type\s*:\s*combinational_fall;\s*)when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)";')
-    mended = []
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt", errors="replace") as library:
-            text = library.read()
-        text, count = condition.subn(r"\1", text)
-        if not count:
-            mended.append(path)
-            continue
-        os.makedirs(folder, exist_ok=True)
-        copy = os.path.join(folder, os.path.basename(path).removesuffix(".gz"))
-        with open(copy, "w") as output:
-            output.write(text)
-        mended.append(copy)
-    return mended
-
-
 def sessions(args, libraries):
-    liberty = os.path.join(args.out, "liberty")
-    cells = {"slow": open_gate_arcs(libraries["WC_NLDM_LIB_FILES"], liberty),
-             "fast": open_gate_arcs(libraries["BC_NLDM_LIB_FILES"], liberty)}
+    cells = {"slow": libraries["WC_NLDM_LIB_FILES"], "fast": libraries["BC_NLDM_LIB_FILES"]}
+    found = []
     for corner in args.corners:
         for view in args.views:
             for mode in MODES[view]:
@@ -81,26 +60,95 @@ def sessions(args, libraries):
                                    FLAT_OUT=folder, FLAT_LIBS=" ".join(files),
                                    FLAT_NETLISTS=" ".join(netlists), FLAT_TOP_SPEF=spefs[0],
                                    FLAT_SLICE_SPEF=spefs[1], FLAT_SDC=sdc, FLAT_CLOCKS=args.clocks)
-                yield (view, mode, corner), folder, environment
+                found.append(((view, mode, corner), folder, environment))
+
+    # The top's sessions go first, since each flat session takes its port references from one
+    found.sort(key=lambda session: session[0][0] != "fru_top")
+    return found
+
+
+def read_references(folder):
+    """Reference register of each clock, as the top's session recorded it."""
+    path = os.path.join(folder, "references.txt")
+    if not os.path.exists(path):
+        return {}, f"no {path}"
+    references = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) != 2 or references.get(words[0], words[1]) != words[1]:
+            return {}, f"unparsed or conflicting line '{line.strip()}' in {path}"
+        references[words[0]] = words[1]
+    missing = [clock for clock in REFERENCE_CLOCKS if clock not in references]
+    if missing:
+        return {}, f"{path} has no reference register for {' '.join(missing)}"
+    return references, ""
+
+
+def flat_constraints(sdc, references, path):
+    """The top's SDC, with each at_mean_arrival call replaced by the words that it gave in the top.
+
+    The flat session keeps the reference registers that the top alone gets, as in the top's
+    sign-off. In the flat design the procedure would also walk every slice register, which had
+    not ended after 88 minutes, and its mean over both levels would pick another register.
+    """
+    text = open(sdc).read()
+    for clock, pin in references.items():
+        call = f"[at_mean_arrival {clock}]"
+        if call not in text:
+            return f"{sdc} has no {call}"
+        text = text.replace(call, f"[list -clock {clock} -reference_pin [get_pins {{{pin}}}]]")
+    if re.search(r"\[\s*at_mean_arrival\b", text):
+        return f"{sdc} calls at_mean_arrival for a clock other than {' '.join(references)}"
+    with open(path, "w") as output:
+        output.write(text)
+    return ""
 
 
 def run(args, libraries):
     """Runs the sessions, at most args.jobs at once, and returns the summary of each."""
-    waiting = list(sessions(args, libraries))
+    waiting = sessions(args, libraries)
     running = {}
     results = {}
     while waiting or running:
         while waiting and len(running) < args.jobs:
-            key, folder, environment = waiting.pop(0)
+            ready = [session for session in waiting if session[0][0] != "flat" or
+                     ("fru_top",) + session[0][1:] in results or "fru_top" not in args.views]
+            if not ready:
+                break
+            session = ready[0]
+            waiting.remove(session)
+            key, folder, environment = session
             os.makedirs(folder, exist_ok=True)
-            summary = os.path.join(folder, "summary.txt")
-            if os.path.exists(summary):
-                os.remove(summary)
+            for name in ("summary.txt", "worst.txt", "references.txt"):
+                if os.path.exists(os.path.join(folder, name)):
+                    os.remove(os.path.join(folder, name))
+            if key[0] == "flat":
+                top = results.get(("fru_top",) + key[1:], {})
+                if "references" in top:
+                    environment["FLAT_SDC"] = os.path.join(folder, "fru_top.sdc")
+                    environment["FLAT_REFERENCES"] = " ".join(top["references"].values())
+                    error = flat_constraints("constraints/fru_top.sdc", top["references"],
+                                             environment["FLAT_SDC"])
+                else:
+                    error = "the top's session of this mode and corner recorded no port references " \
+                        f"({top.get('error', 'not run')})"
+                if error:
+                    results[key] = {"error": f"not run: {error}"}
+                    print(f"skipped {' '.join(key)}: {error}", flush=True)
+                    continue
             log = open(os.path.join(folder, "session.log"), "w")
-            command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", SCRIPT]
-            process = subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT)
+            command = shlex.split(args.command) + [SCRIPT]
+            try:
+                process = subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT)
+            except OSError as error:
+                log.close()
+                results[key] = {"error": f"not run: {error}"}
+                print(f"skipped {' '.join(key)}: {error}", flush=True)
+                continue
             running[process.pid] = (key, folder, log, time.time())
             print(f"started {' '.join(key)}", flush=True)
+        if not running:
+            continue
         pid, status, usage = os.wait4(-1, 0)
         if pid not in running:
             continue
@@ -108,9 +156,18 @@ def run(args, libraries):
         log.close()
         code = os.waitstatus_to_exitcode(status)
         results[key] = parse(os.path.join(folder, "summary.txt"), key, code)
+        if key[0] == "fru_top" and "error" not in results[key]:
+            references, error = read_references(folder)
+            if error:
+                results[key] = {"error": error}
+            else:
+                results[key]["references"] = references
         with open(os.path.join(folder, "session.log"), errors="replace") as session:
-            warnings = sum(1 for line in session if re.match(r"Warning \d+: \S+\.spef line", line))
-        results[key]["spef_warnings"] = str(warnings)
+            lines = session.read().splitlines()
+        results[key]["spef_warnings"] = str(sum(1 for line in lines if SPEF_WARNING.search(line)))
+        if "error" in results[key]:
+            cause = next((line for line in lines if re.match(r"FAIL |\[ERROR |Error", line)), "")
+            results[key]["error"] += f" ({cause.strip()})" if cause else ""
         results[key]["memory_gb"] = f"{usage.ru_maxrss / 1e6:.1f}"
         results[key]["wall"] = f"{time.time() - began:.0f}"
         print(f"ended {' '.join(key)}: exit {code}, {results[key]['wall']} s, "
@@ -119,8 +176,10 @@ def run(args, libraries):
 
 
 def parse(path, key, code):
-    if code != 0 or not os.path.exists(path):
-        return {"error": f"session exited {code} without a summary"}
+    if code != 0:
+        return {"error": f"session exited {code}"}
+    if not os.path.exists(path):
+        return {"error": "session wrote no summary"}
     words = open(path).read().split()
     if len(words) % 2:
         return {"error": f"unparsed summary {path}"}
@@ -135,13 +194,13 @@ def parse(path, key, code):
                 float(summary[field])
             except ValueError:
                 return {"error": f"unparsed {field} '{summary[field]}' in {path}"}
-    crossing = os.path.join(os.path.dirname(path), "crossing.txt")
-    if not os.path.exists(crossing):
-        return {"error": f"no {crossing}"}
-    summary["crossing"] = [line.split() for line in open(crossing) if line.strip()]
-    for words in summary["crossing"]:
-        if len(words) != 5 or words[0] not in ("into", "from_slice") or words[1] not in ("max", "min"):
-            return {"error": f"unparsed line '{' '.join(words)}' in {crossing}"}
+    worst = os.path.join(os.path.dirname(path), "worst.txt")
+    if not os.path.exists(worst):
+        return {"error": f"no {worst}"}
+    summary["worst"] = [line.split() for line in open(worst) if line.strip()]
+    for words in summary["worst"]:
+        if len(words) != 5 or words[0] not in DIRECTIONS or words[1] not in ("max", "min"):
+            return {"error": f"unparsed line '{' '.join(words)}' in {worst}"}
     return summary
 
 
@@ -174,14 +233,18 @@ def table(args, results):
     for row in rows:
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
 
-    # Paths across the slice boundary: flat against the top with slice views and the slice alone
-    lines += ["", "Worst slack of paths across a slice boundary (ps): flat / top alone / slice alone", ""]
-    header = ("mode", "corner", "into setup", "into hold", "out setup", "out hold")
+    # Paths across the slice boundary and inside the slices: flat against the top with slice
+    # views and the slice alone
+    lines += ["", "Worst slack of paths across a slice boundary and inside a slice (ps): "
+              "flat / top alone / slice alone", ""]
+    header = ("mode", "corner", "into setup", "into hold", "out setup", "out hold", "inside setup",
+              "inside hold")
     rows = [header]
     for corner in args.corners:
         for mode in MODES["flat"]:
             row = [mode, corner]
-            for field in ("into_setup", "into_hold", "out_setup", "out_hold"):
+            for field in ("into_setup", "into_hold", "out_setup", "out_hold", "inside_setup",
+                          "inside_hold"):
                 figures = []
                 for view in ("flat", "fru_top", "fru_slice"):
                     summary = results.get((view, mode, corner))
@@ -197,14 +260,23 @@ def table(args, results):
     for row in rows:
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
 
-    # The worst crossing path of each flat session, by its ends
-    lines += ["", "Worst flat paths across a slice boundary", ""]
-    names = {"into": "into", "from_slice": "out", "max": "setup", "min": "hold"}
+    # Port references of the flat sessions, as the top's sessions picked them
+    lines += ["", "Port reference registers, from the top's sessions", ""]
+    for corner in args.corners:
+        for mode in MODES["flat"]:
+            references = results.get(("fru_top", mode, corner), {}).get("references", {})
+            for clock in REFERENCE_CLOCKS:
+                lines.append(f"{mode} {corner} {clock}: {references.get(clock, 'none')}")
+
+    # The worst paths of each flat session, by their ends
+    lines += ["", "Worst flat paths", ""]
+    sides = {"max": "setup", "min": "hold"}
     for corner in args.corners:
         for mode in MODES["flat"]:
             summary = results.get(("flat", mode, corner), {})
-            for direction, side, slack, start, end in summary.get("crossing", []):
-                lines.append(f"{mode} {corner} {names[direction]} {names[side]}: {slack} ps, {start} to {end}")
+            for direction, side, slack, start, end in summary.get("worst", []):
+                where = " ".join(word for word in (sides[side], DIRECTIONS[direction]) if word)
+                lines.append(f"{mode} {corner} {where}: {slack} ps, {start} to {end}")
     return lines
 
 
@@ -219,8 +291,8 @@ def main():
     parser.add_argument("--clocks", choices=("propagated", "ideal"), default="propagated")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--views", nargs="+", default=["flat", "fru_top", "fru_slice"])
+    parser.add_argument("--command", required=True, help="timer command line, before the script")
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--out", required=True)
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
@@ -231,8 +303,10 @@ def main():
     if missing:
         print(f"FAIL flat_timing: missing {' '.join(missing)}")
         return 1
+    began = time.time()
     results = run(args, read_libraries(args.libraries))
     lines = table(args, results)
+    lines += ["", f"{len(results)} sessions in {(time.time() - began) / 60:.1f} min, {args.jobs} at a time"]
 
     # Verdict: every session ran, and the flat design has no negative slack
     failures = []
