@@ -289,7 +289,8 @@ check-slack: $(fru_slice_PLACED_DEF) $(fru_top_PLACED_DEF)
 # own checks of what the command does not measure. Every step runs, and any failure fails.
 SIGNOFF_ARGS ?= -j $(THREADS) --record
 OWN_CHECKS = latency scan-shift scan-shift-bad power-off power-off-bad flat-timing \
-  check-targets check-targets-bad upf-check upf-check-bad ir-maps check-ir-sum check-ir-sum-bad
+  check-targets check-targets-bad upf-check upf-check-bad ir-maps ir-slices ir-slices-bad check-ir-sum \
+  check-ir-sum-bad
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 signoff-slice: route-slice

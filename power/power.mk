@@ -57,10 +57,35 @@ doc/images/ir_fru_top_%.png: $(SIGNOFF_RUNS)/fru_top/ir/%.voltage.csv signoff/fr
 	$(PYTHON) scripts/ir_map.py $< --net $* --title "fru_top $*" \
 	  --sources signoff/fru_top.power.toml --bin 2 --width 10 -o $@
 
-# Drops of both levels added on each rail
+# The top's drop on the slices' rails with each slice's current entering through its supply
+# pins. It stands in for the sign-off command's figures on VDD_SW and VSS, which take each
+# slice's current at the middle of its pin straps (power/README.rst, IR drop).
+IR_SLICES = $(POWER_BUILD)/ir_slices
+top_ir_limit = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/fru_top.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
+slice_power_mw = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(SIGNOFF_RUNS)/fru_slice/report.json"))["figures"]["power_mw"])')
+ir_slices = IR_OUT=$(1) IR_DB=build/fru_top/final.odb IR_SLICE_MW=$(slice_power_mw) IR_SLICE_SCALE=$(2) \
+  IR_POWER=$(SIGNOFF_RUNS)/fru_top/power/instances.tsv IR_SOURCES=signoff/fru_top.power.toml \
+  IR_NETS="VDD_SW VSS VDD" IR_LIMIT_PCT=$(top_ir_limit) $(call pnr_script,power/ir_slices.tcl) > $(1).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL)' $(1).log; grep -q '^ir_slices: done' $(1).log || status=1
+
+.PHONY: ir-slices ir-slices-bad
+ir-slices: build/fru_top/final.odb
+	@mkdir -p $(POWER_BUILD)
+	$(call ir_slices,$(IR_SLICES),1); exit $$status
+
+# Four times the slices' power must fail on VDD_SW
+ir-slices-bad: build/fru_top/final.odb
+	@mkdir -p $(POWER_BUILD)/bad
+	$(call ir_slices,$(POWER_BUILD)/bad/ir_slices,4); \
+	if grep -q '^FAIL ir_slices VDD_SW' $(POWER_BUILD)/bad/ir_slices.log; then \
+	  echo "PASS ir-slices-bad: the check failed four times the slices' power"; \
+	else echo "FAIL ir-slices-bad: the check passed four times the slices' power"; exit 1; fi
+
+# Drops of both levels added on each rail, the top's on VDD_SW and VSS from the stand-in
 .PHONY: check-ir-sum check-ir-sum-bad
 check-ir-sum:
-	$(PYTHON) scripts/ir_sum.py --slice $(SIGNOFF_RUNS)/fru_slice/report.json --top $(SIGNOFF_RUNS)/fru_top/report.json
+	$(PYTHON) scripts/ir_sum.py --slice $(SIGNOFF_RUNS)/fru_slice/report.json --top $(SIGNOFF_RUNS)/fru_top/report.json \
+	  --top-slices $(IR_SLICES)/summary.txt
 
 # The sum must fail when the slice's VSS drop is raised to 3% in a copy of its report
 check-ir-sum-bad:
@@ -71,6 +96,6 @@ check-ir-sum-bad:
 	  json.dump(report, open(sys.argv[2], "w"))' \
 	  $(SIGNOFF_RUNS)/fru_slice/report.json $(POWER_BUILD)/bad/fru_slice.report.json
 	if $(PYTHON) scripts/ir_sum.py --slice $(POWER_BUILD)/bad/fru_slice.report.json \
-	    --top $(SIGNOFF_RUNS)/fru_top/report.json; then \
+	    --top $(SIGNOFF_RUNS)/fru_top/report.json --top-slices $(IR_SLICES)/summary.txt; then \
 	  echo "FAIL check-ir-sum-bad: the sum passed a slice drop of 3%"; exit 1; \
 	else echo "PASS check-ir-sum-bad: the sum failed the raised drop"; fi

@@ -10,6 +10,9 @@ SUPPLY_MV = 700.0
 POWER_SCALE = 1.25
 
 # Each rail of the chip, as the nets that carry it at each level
+# Nets of the top that feed the slices, on which the own check stands in
+SLICE_NETS = ("VDD_SW", "VSS")
+
 RAILS = {
     "VDD": [("fru_top", "VDD")],
     "VDD_SW": [("fru_slice", "VDD"), ("fru_top", "VDD_SW")],
@@ -42,12 +45,36 @@ def drops(level, path):
     return found
 
 
+def own_drops(path):
+    """Drop in % of each net from the top's own check: NET PCT MV INSTANCE X Y lines."""
+    found = {}
+    try:
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) != 6:
+                    sys.exit(f"FAIL ir_sum: unparsed line in {path}: {line.rstrip()}")
+                net, pct, _, instance, x, y = words
+                found[net] = (float(pct), f"{instance} ({x}, {y}), own check")
+    except OSError as error:
+        sys.exit(f"FAIL ir_sum: {path} cannot be read: {error}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice", required=True, help="report.json of fru_slice")
     parser.add_argument("--top", required=True, help="report.json of fru_top")
+    parser.add_argument("--top-slices", help="summary of the top's own drop check, which replaces "
+                        "the report's figures on the slices' rails")
     args = parser.parse_args()
     measured = {"fru_slice": drops("fru_slice", args.slice), "fru_top": drops("fru_top", args.top)}
+    if args.top_slices:
+        own = own_drops(args.top_slices)
+        for net in SLICE_NETS:
+            if net not in own:
+                sys.exit(f"FAIL ir_sum: {args.top_slices} has no drop on {net}")
+            measured["fru_top"][net] = own[net]
 
     print(f"Static drop at the workload's power, added over the levels. It scales linearly with "
           f"current, so at {POWER_SCALE:g} times the power it is {POWER_SCALE:g} times the sum.")
