@@ -35,14 +35,14 @@ module fru_seq (
   localparam logic [2:0] STATE_ON = 3'd4;
   localparam logic [2:0] STATE_DRAINING = 3'd5;
 
-  // Start-up steps, counted from the entry into state 3. The hold register for
-  // the slice resets is released a step early because the per-slice copies
-  // add a cycle, so the slice pins still see 16 cycles of reset.
-  localparam logic [4:0] STEP_RESET_RELEASE = 5'd15;
-  localparam logic [4:0] STEP_CLAMP_RELEASE = 5'd17;
-  localparam logic [4:0] STEP_FLUSH = 5'd19;
-  localparam logic [4:0] STEP_REPLAY = 5'd20;
-  localparam logic [4:0] STEP_REPLAY_WAIT = 5'd21;
+  // Start-up steps, counted from the entry into state 3. The slice resets and
+  // clock enables both reach the slices through per-slice copies, a cycle after
+  // their hold registers, so the slice pins see 16 clocked cycles of reset.
+  localparam logic [4:0] STEP_RESET_RELEASE = 5'd16;
+  localparam logic [4:0] STEP_CLAMP_RELEASE = 5'd18;
+  localparam logic [4:0] STEP_FLUSH = 5'd20;
+  localparam logic [4:0] STEP_REPLAY = 5'd21;
+  localparam logic [4:0] STEP_REPLAY_WAIT = 5'd22;
 
   logic rail_good_sync;
 
@@ -61,6 +61,7 @@ module fru_seq (
   logic        drain_expired;
   logic        clamp_hold_n;
   logic        slice_reset_hold_n;
+  logic        clock_enable_hold;
 
   logic powered;
   logic drained;
@@ -173,7 +174,7 @@ module fru_seq (
       rail_off_hold <= 1'b1;
       clamp_hold_n <= 1'b0;
       slice_reset_hold_n <= 1'b0;
-      slice_clock_enable <= 4'h0;
+      clock_enable_hold <= 1'b0;
       slice_run <= 1'b0;
       seq_admit <= 1'b0;
       seq_flush <= 1'b1;
@@ -182,9 +183,7 @@ module fru_seq (
       abort_pulse <= 1'b0;
     end else begin
       rail_off_hold <= ~next_powered & ~(state == STATE_RISE_WAIT & fov_enable);
-      // One copy per slice, each placed beside its slice's clock gate, which the tree
-      // clocks well ahead of the top's registers
-      slice_clock_enable <= {4{next_powered | (state == STATE_RISE_WAIT & fov_enable & rail_good_sync)}};
+      clock_enable_hold <= next_powered | (state == STATE_RISE_WAIT & fov_enable & rail_good_sync);
       if (!next_powered) begin
         clamp_hold_n <= 1'b0;
         slice_reset_hold_n <= 1'b0;
@@ -210,14 +209,24 @@ module fru_seq (
     end
   end
 
-  // Slice resets, one register per slice, placed beside the slice. Each copies
-  // the hold register with no logic between, so the wire across the die has a
-  // cycle to itself. A copy falls a cycle after the hold register, when the
-  // slice clock has already stopped.
+  // Slice resets and clock enables, one register of each per slice, placed
+  // beside the slice. Each copies its hold register with no logic between, so
+  // the wire across the die has a cycle to itself. The clock gate takes its
+  // clock a slice's insertion delay ahead of the top's registers, so its enable
+  // has no time for that wire. The copies of both fall in the same cycle, and
+  // the slice clock stops at that edge.
   logic [3:0] slice_reset_n;
 
   always_ff @(posedge clk) begin
     slice_reset_n <= {4{slice_reset_hold_n}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_clock_enable <= 4'h0;
+    end else begin
+      slice_clock_enable <= {4{clock_enable_hold}};
+    end
   end
 
   // Test mode opens the clamps and releases the slice resets

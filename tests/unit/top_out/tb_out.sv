@@ -224,9 +224,15 @@ module tb_out;
     frame_admit <= 1'b0;
   endtask
 
-  // Display checker
+  // Display checker. The frame end is reported in the clock after the frame's last beat.
+  logic frame_end_due = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n) begin
+      if (frame_done !== frame_end_due) begin
+        fail("frame end not reported in the clock after the last beat of the frame");
+      end
+      frame_end_due = 1'b0;
       if (held && !(disp_valid && {disp_sof, disp_eol, disp_eye, disp_data} == held_value)) begin
         fail("display beat changed while disp_ready was low");
       end
@@ -248,9 +254,7 @@ module tb_out;
             fail($sformatf("line %0d beat %0d flags sof %b eol %b eye %b", record.line, beat_index,
                            disp_sof, disp_eol, disp_eye));
           end
-          if (frame_done !== (record.last && beat_index == LINE_BEATS - 1 && frames_in_flight > 0)) begin
-            fail("frame end not reported on the last beat of the frame");
-          end
+          frame_end_due = record.last && beat_index == LINE_BEATS - 1 && frames_in_flight > 0;
           beats_out++;
           beat_index++;
           if (beat_index == LINE_BEATS) begin

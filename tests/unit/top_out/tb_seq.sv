@@ -134,7 +134,7 @@ module tb_seq;
       if (slice_rst_n != 4'hF && clamp_n) begin
         fail("clamps open while the slices are in reset");
       end
-      // The slice resets follow the clock stop by a cycle
+      // The slice resets fall no later than the clock stop
       if (slice_rst_n != 4'h0 && !slice_clock_enable && !last_clock_enable) begin
         fail("slices out of reset with their clocks stopped");
       end
@@ -196,12 +196,16 @@ module tb_seq;
         if (!seq_flush || !return_flush) begin
           fail("abort without a flush");
         end
-        if (clamp_n || slice_clock_enable || !rail_off_req || power_state != 3'd0) begin
+        if (clamp_n || !rail_off_req || power_state != 3'd0) begin
           fail("abort left a slice control on");
         end
       end
+      // The per-slice copies stop the clocks and reset the slices a cycle later
       if (last_abort_pulse && slice_rst_n != 4'h0) begin
         fail("slices out of reset a cycle after an abort");
+      end
+      if (last_abort_pulse && slice_clock_enable) begin
+        fail("slice clocks running a cycle after an abort");
       end
     end
     if (!rst_n) begin
