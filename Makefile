@@ -14,8 +14,9 @@ RTL_COMMON = rtl/common/fru_pkg.sv $(filter-out rtl/common/fru_pkg.sv,$(sort $(w
 fru_slice_RTL = $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 fru_top_RTL = $(RTL_COMMON) rtl/slice/fru_slice.sv $(sort $(wildcard rtl/top/*.sv))
 fru_top_BLACKBOXES = fru_slice
-# The display queue's enables follow disp_ready, which arrives late in the cycle
-fru_top_CLOCK_GATE_EXCEPT = u_disp_tx.entry_*
+# The display queue's head follows disp_ready, which arrives late in the cycle, so it keeps its
+# enable multiplexers: a clock gate would take its clock early in the tree
+fru_top_CLOCK_GATE_EXCEPT = u_disp_tx.head_*
 
 # Results of each level
 fru_slice_SYNTH = build/fru_slice/synth.v

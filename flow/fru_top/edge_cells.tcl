@@ -1,10 +1,11 @@
 # Slice edges, before global placement. The clamp on each slice output and the top flop right
-# behind it, the flop that alone drives a south input, the slice's clock gate, and the slice's
-# reset register with the test-mode gate after it are placed at the slice pin and locked, one
-# row a cell going away from the slice, so that every slice return crosses only its clamp to
-# a top flop and the reset reaches the slice from a register beside it. The next register of
-# each return is locked further along the south band. The transport registers of the north
-# inputs are left to the placer, which puts them between the fabric port and the slice.
+# behind it, the flop that alone drives a south input, the slice's clock gate with its enable
+# register, and the slice's reset register with the test-mode gate after it are placed at the
+# slice pin and locked, one row a cell going away from the slice, so that every slice return
+# crosses only its clamp to a top flop and the reset and the clock enable reach the slice from
+# registers beside it. The next register of each return is locked further along the south
+# band. The transport registers of the north inputs are left to the placer, which puts them
+# between the fabric port and the slice.
 
 set block [ord::get_db_block]
 
@@ -211,6 +212,26 @@ proc register_after {inst} {
   return ""
 }
 
+# The register that drives a gate's enable, through repeaters and inverters, or ""
+proc enable_register {gate} {
+  set net [[$gate findITerm ENA] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver [output_of_net $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {![is_repeater $inst]} {
+      break
+    }
+    set net [[input_of $inst] getNet]
+  }
+  return ""
+}
+
 # The returns end at the output buffers, where the words are gathered
 set buffer_xs {}
 set buffer_ys {}
@@ -248,6 +269,20 @@ foreach index {0 1 2 3} {
     foreach inst $chain row [lrange $beside 0 [expr {[llength $chain] - 1}]] {
       lock_in_row $inst $row $x
       incr placed
+    }
+
+    # The clock gate's enable register, a copy of the sequencer's with nothing between, is
+    # locked in the row beyond the gate. The tree clocks the gate a slice's insertion delay
+    # ahead of the top's registers, about 410 ps, so the enable has no time for a long wire.
+    set gate [lindex $chain end]
+    if {$direction eq "input" && [string match ICG* [[$gate getMaster] getName]]} {
+      set register [enable_register $gate]
+      if {$register eq ""} {
+        error "edge_cells: no enable register found for [$gate getName]"
+      }
+      lock_in_row $register [lindex $beside [llength $chain]] $x
+      incr placed
+      continue
     }
 
     # The registers that follow a return's edge register, up to two, are locked in the south

@@ -20,7 +20,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0 -nets {VSS VDD VDD_SW}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.0 -offset 2.0 -nets {VSS VDD}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 25.0 -offset 4.2 -nets {VSS VDD VDD_SW}
+# M9 is as wide as the 1 um spacing of long wires allows, because the slices' current spreads
+# sideways from one bump strap in three. With M9 and M8 at 1.6 um, run r22's top dropped
+# 4.6% on VDD_SW with each slice's current at its supply pins.
+add_pdn_stripe -grid core -layer M9 -width 7.0 -pitch 25.0 -offset 4.2 -nets {VSS VDD VDD_SW}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,9 +32,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: M8 over them carries VDD_SW and VSS, and M7 drops onto their M6 straps
+# Slices: M8 over them carries VDD_SW and VSS at its widest (2 um, 1 um apart), and M7
+# drops onto their M6 straps
 define_pdn_grid -name slices -macro -instances {u_slice_[0-9]+} -voltage_domains CORE
-add_pdn_stripe -grid slices -layer M8 -width 1.6 -pitch 10.0 -offset 2.0 -nets {VSS VDD_SW}
+add_pdn_stripe -grid slices -layer M8 -width 2.0 -pitch 6.0 -offset 2.0 -nets {VSS VDD_SW}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
