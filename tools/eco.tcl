@@ -1,6 +1,7 @@
-# ECO on the routed database: setup and hold repair on extracted parasitics, each round
-# rerouted and extracted again by the layout tool, then fill and the router's last pass on
-# what markers remain. Run by the flow's 'run' target on 5_route.odb; writes ECO_ODB.
+# ECO on the routed database: setup and hold repair on extracted parasitics, then the clock
+# pins' slew, each round rerouted and extracted again by the layout tool, then fill and the
+# router's last pass on what markers remain. Run by the flow's 'run' target on 5_route.odb;
+# writes ECO_ODB.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -14,6 +15,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# A leaf on a long wire left one register clock pin over sign-off's slew in run r26
+repair_clock_tree -max_slew $::env(ECO_CLOCK_SLEW) -extract_args [list -ext_model_file $::env(RCX_RULES)]
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
