@@ -77,7 +77,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=errors +seed=1",
-      "+test=stress +seed=1"
+      "+test=stress +seed=1",
+      "+test=rates +seed=38"
     ]
   },
   "spec": "doc/interface.rst",

@@ -940,6 +940,41 @@ module fru_tb;
     finish_test(32'd0);
   endtask
 
+  // Random rates in every tile put the columns of a strip at different coarse
+  // rows, so that the coarser words of one column wait for bank reads while
+  // the next column is written. Whole strips back to back keep each slice
+  // writing, which fills the decimator queue, and every pixel is in a band, so
+  // that a lost or misplaced coarser word shows in the output.
+  task automatic test_rates();
+    frame_record frames[3];
+    fru_model model;
+
+    bring_up(1'b0);
+    for (int index = 0; index < 3; index++) begin
+      model = new(1, 1'(index % 2));
+      random_view(model, 32'h0000_0005);
+      set_map(model, MAP_RANDOM);
+      frames[index] = build_frame(model, FILL_RANDOM, 128, 1'b0, 32'h0000_0005);
+      group_strips(frames[index], 0, model.input_rows() - 1);
+    end
+
+    power_up();
+    configure(frames[0]);
+    start(1'b0);
+    configure(frames[1]);
+    start(1'b1);
+    send_frame(frames[0], 1'b1);
+    send_frame(frames[1], 1'b1);
+
+    // The next left map may be written once the first left frame's input has ended
+    wait_input(frames[0]);
+    configure(frames[2]);
+    start(1'b0);
+    send_frame(frames[2], 1'b1);
+    foreach (frames[index]) wait_output(frames[index]);
+    finish_test(32'd0);
+  endtask
+
   task automatic check_throughput(frame_record record, string what);
     int figure;
     figure = pixels_per_kcycle(4096 * record.model.lines(), record.first_cycle, record.output_done_cycle);
@@ -1596,6 +1631,7 @@ module fru_tb;
       "resets": test_resets();
       "errors": test_errors();
       "stress": test_stress();
+      "rates": test_rates();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
   end
