@@ -137,17 +137,22 @@ $(eval $(call level_rules,fru_slice))
 $(eval $(call level_rules,fru_top))
 
 # ECO of the top on its routed database (tools/eco.tcl): setup and hold repair on extracted
-# parasitics, rerouted by the layout tool, then fill. The slice needs none.
+# parasitics, then the clock pins' slew, each rerouted by the layout tool, then fill. The
+# slice needs none.
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 8
+# Register clock pins at the slow corner; 65 ps there is about 55 ps at the typical corner,
+# where sign-off allows 60 (run r26 had one pin at 63)
+ECO_CLOCK_SLEW = 65
 build/fru_top/stamps/eco.digest: build/fru_top/routed.odb FORCE
-	$(call digest,build/fru_top/routed.odb constraints/fru_top.sdc tools/eco.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call digest,build/fru_top/routed.odb constraints/fru_top.sdc tools/eco.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW))
 
 build/fru_top/eco.odb: build/fru_top/stamps/eco.digest
 	cp build/fru_top/routed.odb $(call results,fru_top)/5_route.odb
 	cp build/fru_top/routed.sdc $(call results,fru_top)/5_route.sdc
 	$(call orfs_route,fru_top) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl ECO_ODB=$(CURDIR)/$@.new \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > build/fru_top/eco.log 2>&1 \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  > build/fru_top/eco.log 2>&1 \
 	  || { tail -20 build/fru_top/eco.log; exit 1; }
 	grep -E '^eco:|^worst slack|^tns' build/fru_top/eco.log
 	mv $@.new $@
@@ -243,7 +248,7 @@ check-floorplan-bad: $(fru_slice_PLACED_DEF)
 
 # Verification
 UNIT_TESTS = $(sort $(wildcard tests/unit/*/run.sh))
-BENCH_RUNS = workload foveated edges power abort resets errors stress
+BENCH_RUNS = workload:1 foveated:1 edges:1 power:1 abort:1 resets:1 errors:1 stress:1 rates:38
 
 .PHONY: unit selftest bench latency
 latency:
@@ -256,7 +261,7 @@ selftest:
 	bash tb/run.sh selftest
 
 bench:
-	set -e; for run in $(BENCH_RUNS); do bash tb/run.sh $$run 1; done
+	set -e; for entry in $(BENCH_RUNS); do bash tb/run.sh $${entry%:*} $${entry#*:}; done
 
 # Trial of hand-built clock trunks at the top against the builder's own tree, on the placed
 # top (tools/top_trunks.tcl); the flow does not use it
