@@ -279,8 +279,11 @@ the west end. A slice fills a word every 4 clocks, so a buffer receives at most
 two words every 4 clocks from its two slices. When both arrive in the same
 clock one of them waits a clock in a holding register, and one holding
 register per buffer is enough. The display reads its slot at one word a clock
-through output registers and a two-entry skid buffer, which covers the SRAM
-read latency and the registered ``disp_ready``.
+into a head register, which drives the port, and a two-entry store behind it,
+which covers the SRAM read latency. ``disp_ready`` reaches only the head's
+load enable and the queue's pointers and counts, since its port budget leaves
+no time for a tree to every queue register (run r22 missed by 28.5 ps when it
+reached all 720).
 
 Each line costs 512 display cycles plus a turnaround, in which the grant goes
 east through the south band, the slice fills its pipeline and the last word
@@ -468,8 +471,12 @@ both bands to all 284 gates, about 1,100 um to the farthest, within one cycle.
 With the two synchroniser flops this makes the three ``clk_core`` cycles
 between ``rail_good`` falling and the clamps holding, well inside the 8 ns
 that the interface asks the PMIC to keep VDD_SW in range. The slice resets and
-clock enables go out through one register next to each slice, because their
-timing is not critical.
+clock enables go out through one register next to each slice, each a copy of a
+hold register in the sequencer. The copy has the wire across the die to itself,
+and the clock enable could not afford it after the gate, which takes its clock
+a slice's insertion delay early (runs r23 to r25 missed by 95 to 235 ps with
+the enable registers 160 to 640 um from their gates). Both copies fall in the
+same cycle, so the slices see 16 clocked cycles of reset at start-up.
 
 ``test_mode`` opens the clamps, turns the slice clocks on, releases the slice
 resets, bypasses the reset synchronisers and holds ``rail_off_req`` at 0. The
@@ -672,8 +679,11 @@ tree holds the registers within 28 to 34 ps of each other (runs r18 to r22;
 the builder's lines are in tools/log_excerpts.rst); its summary line reports about 340 ps of skew because it
 counts the slice clock gates, which it reaches that much earlier on purpose.
 A clock gate therefore sits well ahead of its registers, which is why the
-display queue keeps its enable multiplexers and each slice's clock enable has
-its own register beside the slice's gate.
+display queue's head keeps its enable multiplexers, whose enable comes late
+from ``disp_ready``, and each slice's clock enable has its own register beside
+the slice's gate. The fabric input entries are gated, and ``fab_tvalid``
+missed their gates by 33 ps in run r26; run r27 gave them multiplexers too and
+came out worse elsewhere (runs/r23_r27_closure.rst).
 
 The SRAM clock pins are taken off the net before the tree is built and joined
 to the nearest leaf of the same net afterwards, so that the SRAMs are clocked
@@ -688,9 +698,18 @@ Power grid and bumps
 
 Each slice brings VDD_SW and VSS out as M6 straps. The top meshes M7 to M9 over
 the whole die. M8 carries the long straps along the row, VDD and VSS in the
-bands and VDD_SW and VSS over the slices, and M7 straps drop onto the slices'
-M6 straps and onto the lower straps of the bands and the west end. M9 runs in
-short segments under the bumps.
+bands (1.6 um every 10 um) and VDD_SW and VSS over the slices (2 um every
+6 um, the layer's widest strap at the 1 um spacing of long wires), and M7
+straps drop onto the slices' M6 straps and onto the lower straps of the bands
+and the west end. M9 runs north to south over the whole die, 7 um wide, one
+strap of each net in every 25 um, so that each bump has a strap of its net
+under its pad.
+
+A slice's current comes from one VDD_SW strap in three on M9 and spreads
+sideways in M8 and M9 to the landings on its M6 straps. With 1.6 um straps on
+both layers the top dropped 4.6% on VDD_SW (run r22's layout, with each
+slice's current spread over its supply pins, ``make ir-slices``); the wider
+straps take that below the top's 1.8% share (runs r23 to r26).
 
 Bumps are on a 50 um pitch, in four rows at y = 34, 84, 134 and 184 um and 23
 columns centred on the die (``power/bumps.csv``, written by ``power/bumps.py``

@@ -19,3 +19,8 @@ r18,fru_top,route,301d1ed,e3d3c7a,-47.0,,-26.5,,0,,,,own STA of the final SPEF; 
 r20,fru_top,route,301d1ed,c95af70,-44.5,,-44.1,,0,,,,disp_ready pin first and a buffer at every port pin: 331 fab_tdata misses; both taken back
 r21,fru_top,route,301d1ed,87b2f97,-42.7,,-32.2,,0,,,,area price 20; every ECO round undone
 r22,fru_top,route,301d1ed,7d799d0,-25.2,-440.2,4.2,,0,,44800,28.9,r18's flow with the ECO stage; own STA of the final SPEF; whole sign-off in runs/r17_r22_closure.rst
+r23,fru_top,route,,,-232.9,-43241.4,7.1,,0,,,,first display queue change and the wider M8 and M9 (uncommitted; commit 34a9df0 and 43e485a hold their later form); slice 3 clock enable register 640 um from its gate; ECO estimate; see r23_r27_closure.rst
+r24,fru_top,global route,,,-171.0,,,,,,,,as r23 with the enable registers locked beside their gates: their input from the sequencer misses; stopped
+r25,fru_top,route,,,-41.4,,,,,,,,as r23 with the enable registers two fifths of the way to the sequencer: slice 2 enable -96 ps at global route; ECO estimate; stopped
+r26,fru_top,route,34a9df0,43e485a,-33.3,-2764.6,7.8,,0,,,,enable copies beside the gates; own STA of the final SPEF; whole sign-off in runs/r23_r27_closure.rst
+r27,fru_top,route,,,-72.3,-9236.1,7.6,,0,,,,head reset in its source multiplexer and fabric entries ungated; ECO estimate; stopped and taken back

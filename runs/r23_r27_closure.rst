@@ -1,0 +1,115 @@
+r23 to r27: the display queue, the slice clock enables and the top's grid
+=========================================================================
+
+These runs follow run r22, the top's first whole sign-off, which left setup on
+``disp_ready`` open (-28.5 ps at SS, 597 endpoints), the port buffer of
+``fab_tvalid`` missing, and the IR drop on VDD_SW and VSS at the slices
+(runs/r17_r22_closure.rst). The slice is unchanged: its run r17 and its
+sign-off stand, and every top run here uses its views.
+
+The top's own IR check
+----------------------
+
+The sign-off command's ``ir`` check puts each slice's current at the middle of
+each of its M6 pin straps. In run r22's ``ir/VDD_SW.current.csv``, the
+current of ``u_slice_0`` runs along each strap to x = 295.8 um, and 624
+landings of the top's straps carry up to 2.5 mA each. The command's 8.26% on
+VDD_SW is then mostly the drop along the slice's own straps, which the
+slice's run already counts from the landings.
+
+``make ir-slices`` (power/ir_slices.tcl) solves the top's grid from the same
+bumps, sheet resistances and powers with the layout tool's solver, which
+spreads a block's current over the nodes where its supply pins meet the grid
+(1,222 nodes a slice, at most 0.3 mA each). On run r22's layout it read:
+
+=======  ==========================  =========================
+rail     sign-off command (r22)      own check, current at pins
+=======  ==========================  =========================
+VDD      1.60%                       1.78%
+VDD_SW   8.26%                       4.58%
+VSS      6.50%                       2.22%
+=======  ==========================  =========================
+
+So the top's grid itself missed its 1.8% on VDD_SW and VSS, and the
+``tool:`` rows of r22 hid a real miss. The slices draw from one M9 strap in
+three (VSS, VDD, VDD_SW in turn every 25 um), and the current spreads sideways
+in M9 and M8, both 1.6 um wide. On the floorplan database, with the slices'
+current alone, the own check gave:
+
+======================================================  ======
+grid over the slices                                    VDD_SW
+======================================================  ======
+M9 1.6 um, M8 1.6 um every 10 um (r22)                  4.58%
+M8 2.0 um every 10 um                                   4.08%
+M8 2.0 um every 5 um                                    2.89%
+M9 4.0 um, M8 2.0 um every 5 um                         2.07%
+M9 7.0 um, M8 2.0 um every 5 um                         1.58%
+M9 7.0 um, M8 2.0 um every 6 um (the flow from r23)     1.69%
+======================================================  ======
+
+M8's widest strap is 2 um. At 5 um pitch the grid builder warned that 0.5 um
+is under the 1 um that long wires need, and so it did for M9 at 8 um, so the
+flow takes 6 um pitch on M8 and 7 um straps on M9 (1.33 um apart). An extra
+M7 strap of each net over the slices did not help (2.12% against 2.07%).
+
+r23: first display queue change
+-------------------------------
+
+The display queue took ``disp_ready`` into all 720 of its data registers
+through shift-or-load multiplexers. It is now a head register that drives the
+port and a two-entry store behind it, written in turn from the buffer read,
+so that ``disp_ready`` reaches only the head's 244 load enables and the
+pointers and counts; ``frame_done`` comes a clock after the frame's last beat
+(commit 34a9df0, with the grid and the kept port buffer). The routed top
+missed setup by 232.9 ps, 43.2 ns in total (tools/log_excerpts.rst, r23).
+The worst path ran from ``u_seq.slice_clock_enable[3]`` to the clock gate of
+slice 3, 640 um away: the gate takes its clock about 410 ps ahead of the top's
+registers, as the tree balances the slice's own insertion, so its enable has
+that much less time. In r22 the placer had put that register 370 um from the
+gate (+8 ps). With one path far out of reach, the repair took fewer steps
+(tools/log_excerpts.rst), and the rest came out worse too: the head registers
+missed by 186 ps behind five hold buffers on the ``disp_ready`` trunk, and the
+distribution into slice 3 by 175 ps.
+
+r24 and r25: where the enable register goes
+-------------------------------------------
+
+r24 locked each enable register beside its gate: its input from the sequencer
+then missed by 171 ps at global route, 660 um in one cycle. r25 put it two
+fifths of the way from the gate to the sequencer (x = 821 um for slice 3), and
+slice 2's enable missed by 96 ps at global route, where its register took its
+clock at 1,071 ps and the gate at 632 ps. Both runs were stopped.
+
+r26: enable copies beside the gates
+-----------------------------------
+
+The sequencer now holds one clock enable register, and each slice takes a copy
+of it in a register locked in the row beyond its gate, as the slice resets
+already did (commit 34a9df0, fru_seq). The copy has the wire across the die
+to itself, and the enable only a few microns. The start-up steps move one
+cycle later, so the slice pins still see 16 clocked cycles of reset; the
+sequencer's unit test now expects the slice clocks stopped a cycle after an
+abort, together with the resets. The room check of the display queue was also
+rewritten so that ``disp_ready`` only picks between two ready answers.
+
+The ECO stage ended at -15.7 ps by its own estimate (tools/log_excerpts.rst,
+r26). An own timing reading of the final database with the flow's extraction
+gave setup -33.3 ps (-2.76 ns in total) and hold +7.8 ps. Of the 255 endpoints that miss, 229 are the head registers behind
+``disp_ready`` (worst -25.7 ps, with no hold buffer left on the trunk) and 17
+are the clock gates of the fabric input entries behind ``fab_tvalid``
+(-33.3 ps). The head registers take their clock 127 ps before the reference
+register at SS: about 100 ps of that is the 5% derate on a 1 ns tree, which
+OpenSTA does not give back on a path from a port timed against a reference
+pin. In r22 the fabric gates passed by 28 ps, so these two groups move with
+the tree from run to run.
+
+r27: head without a reset branch, fabric entries without gates
+--------------------------------------------------------------
+
+r27 took the head register's reset into its source multiplexer, so that
+``disp_ready`` meets one multiplexer, and kept the fabric input entries from
+clock gating. It routed worse, setup -72.3 ps and -9.2 ns in total (tools/log_excerpts.rst,
+r27), on the
+clamp enable into ``u_merge.slice_credit[3]`` and the distribution into
+slice 3, and was stopped in its ECO. Both changes were taken back, and r26
+is the top's layout.

@@ -93,8 +93,9 @@ each step, and its version, is in `tools/README.rst`.
 The project needs the machine's sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`,
 Verilator 5, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),
-OpenROAD for pictures, OpenSTA (`sta`) for flat timing, and Python 3 with
-NumPy and matplotlib for the bump view and the IR maps.
+OpenROAD for pictures, and Python 3 with NumPy and matplotlib for the bump
+view and the IR maps. Flat timing and the top's own IR check run in the
+layout tool.
 
 ## Test
 
@@ -115,5 +116,6 @@ failure on a broken link), and `signoff run --early` on each placed level.
 the top with `--record`, and then the project's own checks: the write
 latency, the scan shift, the power-off simulation, flat timing across the
 hierarchy, the utilisation, channel and SLVT targets, the UPF against the
-layout, the IR maps and the IR sum of both levels. Each own check also runs
+layout, the IR maps, the top's drop with each slice's current at its supply
+pins (`make ir-slices`) and the IR sum of both levels. Each own check also runs
 on a spoiled input, where it must fail.
