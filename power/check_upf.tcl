@@ -119,7 +119,8 @@ foreach inst [$block getInsts] {
 puts "upf: $on_supply supply pins on their domain's nets"
 
 # Clamps: each slice output named by a strategy with isolation drives exactly one mapped
-# gate, and all gates take their enable from one driver through buffers alone
+# gate, and all gates take their enable from one driver, in one polarity, through buffers
+# and inverters alone
 # The strategy that names a pin most closely holds
 proc strategy_of {pin strategies} {
   set base [regsub {\[[0-9]+\]$} $pin ""]
@@ -133,7 +134,10 @@ proc strategy_of {pin strategies} {
   return ""
 }
 
+# Repair buffers a long net with inverter pairs as well as buffers, so the trace goes
+# through both and the root counts with the polarity that reaches the gate
 proc enable_root {net} {
+  set inversions 0
   while {true} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -141,12 +145,16 @@ proc enable_root {net} {
         set driver $iterm
       }
     }
+    set polarity [expr {$inversions % 2 ? "inverted" : "true"}]
     if {$driver eq ""} {
-      return "port [lmap bterm [$net getBTerms] {$bterm getName}]"
+      return "port [lmap bterm [$net getBTerms] {$bterm getName}] ($polarity)"
     }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return "[$inst getName] ($polarity)"
     }
     set net [[$inst findITerm A] getNet]
   }
