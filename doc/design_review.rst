@@ -122,8 +122,11 @@ First review
        display queue's clock early, some 130 ps on each side, and
        ``disp_ready`` into the queue misses setup by 28.5 ps
        (runs/r17_r22_closure.rst); the port registers do stay within the
-       window.
-     - sign-off clocks and slack checks on the routed top (r22: clocks pass,
+       window. The queue now takes ``disp_ready`` into its head register
+       alone (run r26), which still misses by about 26 ps for the same
+       derate, as do the fabric input entries' clock gates on
+       ``fab_tvalid`` (runs/r23_r27_closure.rst).
+     - sign-off clocks and slack checks on the routed top (r22, r26:
        setup open)
 
 Second review

@@ -887,27 +887,27 @@ through detailed routing at every level.
 Measured
 --------
 
-Figures from the final layouts (slice run r17, top run r22), their whole
+Figures from the final layouts (slice run r17, top run r26), their whole
 sign-off runs, the own checks and the bench's workload run on the RTL.
 
 ===============================  ==========  ==============  ==============
 figure                           target      slice           top
 ===============================  ==========  ==============  ==============
-synthesized cells                60k / 30k   53,148          20,959
-placed cells (final)                         62,517          44,800
+synthesized cells                60k / 30k   53,148          20,062
+placed cells (final)                         62,517          44,709
 utilisation                      63%         63.38%          --
 die (um)                         6:1 strip   251.6 x 138.2   1,214.5 x 218.2
-setup WNS, func, slow (ps)       >= 0        +19.2           -28.5
-hold WNS, fast (ps)              >= 0        +2.9            +4.4
+setup WNS, func, slow (ps)       >= 0        +19.2           -28.0
+hold WNS, fast (ps)              >= 0        +2.9            met
 port register spread (ps)        <= 37       21.5            passes
-clock slew at TT (ps)            <= 60       45.5            35.4
-clock latency, slow (ps)                     283             935
-SLVT share                       <= 32%      9.9%            28.9%
-IR drop, own share               0.6 / 1.8%  0.51%           VDD 1.6%;
-                                                             VDD_SW, VSS
-                                                             open (tool)
+clock slew at TT (ps)            <= 60       45.5            62.95 (1 pin)
+SLVT share                       <= 32%      9.9%            28.1%
+IR drop, own share               0.6 / 1.8%  0.51%           VDD_SW 1.69%,
+                                                             VSS 1.40%,
+                                                             VDD 1.27% (own
+                                                             check)
 write latency (cycles)           <= 6        6 (RTL)         6 (RTL)
 pixels_per_kcycle                >= 6,214    7,301 (RTL)     7,301 (RTL)
-workload power (mW)                          96.7            483 (all)
+workload power (mW)                          96.7            see runs
 sign-off                         PASS        PASS            open
 ===============================  ==========  ==============  ==============

@@ -113,3 +113,78 @@ r27), on the
 clamp enable into ``u_merge.slice_credit[3]`` and the distribution into
 slice 3, and was stopped in its ECO. Both changes were taken back, and r26
 is the top's layout.
+
+r26: the ECO's clock step and the whole sign-off
+------------------------------------------------
+
+A first whole sign-off of r26 (stopped before DRC) failed three things that
+were mended before the second: the bench reached inside the design (a bench
+change in progress had bound a checker into the clock gate cell, and it was
+taken out), the ``port_buffers`` row was stale (``fab_tvalid`` now has its
+buffer), and the ir check stopped on bump points that the wider M9 straps had
+moved off their nets, so ``power/bumps.py`` wrote the sources again. It also
+found one register clock pin over the slew limit:
+
+::
+
+    fail slew/func/TT: 62.952 ps (at most 60), u_regs.core_rdata[27]$_DFFE_PP_/CLK; 1 of 6115 pins over
+
+That pin hangs alone at the end of a long wire from a BUFx8 leaf (74.3 ps at
+SS). The ECO now evens out the clock trees after its timing repair, aiming at
+65 ps at SS (commit 3b1d0d0 and tools/eco.tcl). It kept a round on clk_reg
+(skew 30.4 to 10.8 ps) and undid its round on clk_core, which lost setup and
+hold, so the pin stays over and is listed. The routed database is r26's, and
+the ECO's timing rounds came out the same to the picosecond; r26 below is this
+final layout.
+
+The second whole run (``signoff run signoff/fru_top.toml -j 12 --record``,
+from a clean worktree of commit 425c239 with the build folder linked, so the
+lock check had no ``../shared/lock`` beside it and read N/A; ``signoff lock``
+in the checkout passed):
+
+::
+
+    PASS  design       14 of 14 items passed, 93 s
+    PASS  bench        15 of 15 items passed, 330 s
+    PASS  coverage     3 of 3 items passed, 1006 s
+    PASS  crossings    9 of 9 items passed, 1009 s
+    PASS  gatesim      22 of 22 items passed, 1644 s
+    PASS  power        4 of 4 items passed, 1716 s
+    PASS  lvs          7 of 7 items passed, 2517 s
+    PASS  electrical   19 of 19 items passed, 3910 s
+    OPEN  slack        61 of 63 items passed, 3915 s
+            fail setup/func/SS: -0.027996 ns (at least 0), fab_tvalid to clockgate$_337/ENA; 128 of 8879 endpoints miss, by 0.8658 ns in all
+    OPEN  ir           1 of 3 items passed, 4093 s
+            fail drop/VDD_SW: 4.8601 % (at most 1.8), 34 mV at u_slice_0 (295.809, 109.477)
+            fail drop/VSS: 4.356 % (at most 1.8), 30.5 mV at u_slice_1 (559.377, 109.093)
+    PASS  mutants      2 of 2 items passed, 4390 s
+    OPEN  clocks       21 of 24 items passed, 4980 s
+    PASS  routing      6 of 6 items passed, 5456 s
+
+At the time of this record the run's DRC and levels checks had not reported;
+the verdict and their lines follow below when they do.
+
+Own checks on r26 (``make`` targets of ``make signoff``, run one by one on
+the final files): the write latency (6 cycles), the scan shift through every
+chain of both levels and its spoiled run, the power-off simulation and its
+spoiled run, the utilisation, channel and SLVT targets and their spoiled
+inputs (slice 63.38%, channels 11.98 um, SLVT 9.9% and 28.1%), the UPF check
+and its spoiled inputs, and ``make ir-slices`` (VDD_SW 1.692%, VSS 1.402%,
+VDD 1.274% against 1.8%) with its spoiled run pass. The UPF check first failed
+on r26: the repair had buffered 28 of the 284 clamps' enable with an inverter
+pair, which the check took for a second driver; it now traces inverters with
+their polarity (commit fc91c2e). Flat timing fails on the same setup paths as
+the top alone, -23.8 ps at SS, and meets hold (+1.5 ps at FF); it took
+2.2 minutes for 16 sessions.
+
+=================================  ============  ============
+figure                             r22           r26
+=================================  ============  ============
+setup WNS at SS, sign-off (ps)     -28.5         -28.0
+setup endpoints that miss, func    597           128
+clock slew at TT (ps)              passes        62.95
+port buffers                       1 missing     all
+IR, command, VDD_SW / VSS          8.26 / 6.50%  4.86 / 4.36%
+IR, own check, VDD_SW / VSS        4.58 / 2.22%  1.69 / 1.40%
+flat timing, setup at SS (ps)      -25.2         -23.8
+=================================  ============  ============

@@ -21,9 +21,25 @@ in doc/plan.rst (Slice outline, Die): slice die 251.59 x 138.24 um
 die 1,214.5 x 218.2 um (265,000 um2).
 
 From here an RTL change needs a reason from a sign-off report, a review
-finding or a failing test, and its run record names that reason. One such
-change is already known and not made: the display queue takes disp_ready
-into all 720 of its data registers, which misses both setup at SS and hold at
-FF on the display port's budget (runs r18 to r22, "Why disp_ready misses" in
-runs/r17_r22_closure.rst). CI runs the sign-off command's coverage check at
-both levels from this commit on (``make signoff-function``).
+finding or a failing test, and its run record names that reason. CI runs the
+sign-off command's coverage check at both levels from this commit on
+(``make signoff-function``).
+
+Changes after the freeze
+------------------------
+
+===========  ==========================================  =====================================
+commit       change                                      reason
+===========  ==========================================  =====================================
+34a9df0      display queue as a head register and a      run r22's sign-off: setup -28.5 ps on
+             two-entry store, so that ``disp_ready``     ``disp_ready`` into all 720 queue
+             reaches the head's load enable and the      registers (runs/r17_r22_closure.rst)
+             pointers only; ``frame_done`` a clock
+             after the frame's last beat
+34a9df0      slice clock enables as per-slice copies of  runs r23 to r25: the slice clock
+             one hold register, placed beside the        gates' enables missed by 95 to 235 ps
+             gates; start-up steps one cycle later       (runs/r23_r27_closure.rst)
+===========  ==========================================  =====================================
+
+The slice's RTL is unchanged since the freeze. The top's layout on the
+changed RTL is run r26 (runs/r23_r27_closure.rst); the outline above stands.

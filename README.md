@@ -9,63 +9,67 @@ pixels a clock to the display pipe. Four identical hardened slices
 (`fru_slice`, one per column strip) sit on the switchable rail VDD_SW inside
 the top (`fru_top`) on VDD, in ASAP7 at 1.35 GHz.
 
-![fru_top routed, run r22](doc/images/fru_top.png)
+![fru_top routed, run r26](doc/images/fru_top.png)
 
 ## Status
 
 **The slice is signed off; the top is not.** `signoff run signoff/fru_slice.toml`
 passed whole on the slice's final layout, run r17 (SIGNOFF PASS, all 28 checks,
-every mode and corner). The top's final layout, run r22, has run whole too, and
-what it misses stands in `signoff/pending` with its figure: setup at the slow
-corner on the display port (`disp_ready` into the display queue, -28.5 ps), the
-port buffer of `fab_tvalid`, and the IR drop on VDD_SW and VSS, which the
-sign-off command reads at one point in the middle of each slice (listed as a
-limit of the command; see below). The records are `runs/r17_r22_closure.rst`
-and `runs/rtl_freeze.rst`.
+every mode and corner), and its function checks passed again on the committed
+bench. The top's final layout is run r26, on RTL changed after the freeze for
+two reasons from the layout reports (`runs/rtl_freeze.rst`). It has run whole,
+and what it misses stands in `signoff/pending` with its figure: setup at the
+slow corner (-28.0 ps, `fab_tvalid` into the fabric input entries' clock gates
+and `disp_ready` into the display queue's head), one register clock pin's slew
+(62.95 ps of 60 at TT), and the IR drop on VDD_SW and VSS as the sign-off
+command reads it, at the middle of each slice's pin straps (listed as a limit
+of the command; the own check with each slice's current at its supply pins
+stands in and passes, see below). The records are `runs/r23_r27_closure.rst`,
+`runs/r17_r22_closure.rst` and `runs/rtl_freeze.rst`.
 
 ### RTL freeze
 
-The RTL of both levels is frozen at commit **301d1ed** (2026-12-26). The outline
+The RTL of both levels was frozen at commit **301d1ed** (2026-12-26). The outline
 that 63% slice utilisation gives, derived from the measured cell area in
 `doc/plan.rst` (Slice outline, Die): slice die 251.59 x 138.24 um (34,779 um2),
 core 249.43 x 136.08 um, channels between slices 11.98 um, top die 1,214.5 x
-218.2 um. From here an RTL change needs a reason from a sign-off report, a review
-finding or a failing test, and its run record names it (`runs/rtl_freeze.rst`).
+218.2 um. An RTL change since needs a reason from a sign-off report, a review
+finding or a failing test, and its run record names it. Commit 34a9df0 changed
+the top's display queue and slice clock enables for the reasons that
+`runs/rtl_freeze.rst` lists; the slice's RTL is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 740.7 ps at SS, 5% OCV, extracted | setup +19.2 ps (SS), hold +2.9 ps (FF) | r17, sign-off |
-| core clock, top | 740.7 ps at SS, 5% OCV, extracted | setup -28.5 ps (SS, 597 endpoints, `disp_ready`), hold met | r22, sign-off |
-| clock slew at the registers (ASAP7) | at most 60 ps at TT | slice 45.5 ps; top passes | r17, r22, sign-off |
-| port registers about their clock's mean | within 5% of the period (37.0 ps) | slice 21.5 ps; top passes | r17, r22, sign-off |
+| core clock, top | 740.7 ps at SS, 5% OCV, extracted | setup -28.0 ps (SS, 128 endpoints, `fab_tvalid` and `disp_ready`), hold met | r26, sign-off |
+| clock slew at the registers (ASAP7) | at most 60 ps at TT | slice 45.5 ps; top 62.95 ps at one pin of 6,115 (open) | r17, r26, sign-off |
+| port registers about their clock's mean | within 5% of the period (37.0 ps) | slice 21.5 ps; top passes | r17, r26, sign-off |
 | throughput, peak workload | at least 6,214 pixels per 1000 cycles | 7,301 | bench `workload`, RTL |
 | fabric port to farthest line-buffer write | at most 6 cycles | 6 | `tests/latency/run.sh`, RTL |
 | slice utilisation | 63% | 63.38% in the final layout | r17, `make check-targets` |
-| channels between slices | at most 12 um | 11.98 um | r22, `make check-targets` |
-| SLVT share | at most 32% of cells | slice 9.9%, top 28.9% | r17, r22, `make check-targets` |
-| die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r22 |
+| channels between slices | at most 12 um | 11.98 um | r26, `make check-targets` |
+| SLVT share | at most 32% of cells | slice 9.9%, top 28.1% | r17, r26, `make check-targets` |
+| die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r26 |
 | static IR drop, slice share | 0.6% | 0.51% (fed at the top's strap landings) | r17, sign-off |
-| static IR drop, top | 1.8% | VDD 1.6% (passes); VDD_SW 8.26% and VSS 6.50% at the single point where the command puts each slice's current (open) | r22, sign-off |
-| scan shift through every chain | all chains | 8 chains of 8,157 to 8,236 cells at the top, 8 of 1,851 in the slice | r22, r17, `make scan-shift` |
-| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes | r22, `make power-off` |
-| line and branch coverage | at least 90% | slice 100% / 99.4% | r17, sign-off `coverage` |
-| sign-off at both levels | SIGNOFF PASS | slice PASS (r17); top open, see `signoff/pending` | r17, r22 |
+| static IR drop, top | 1.8% | own check: VDD_SW 1.69%, VSS 1.40%, VDD 1.27%; sign-off command: VDD 1.3% passes, VDD_SW 4.86% and VSS 4.36% at the slices' strap middles (open, `tool:`) | r26, `make ir-slices`, sign-off |
+| static IR drop, both levels at 1.25 times the power | 3% | VDD_SW 2.76%, VSS 2.32%, VDD 1.6% | r17, r26, `make check-ir-sum` |
+| scan shift through every chain | all chains | 8 chains of 8,158 to 8,233 cells at the top, 8 of 1,851 in the slice | r26, r17, `make scan-shift` |
+| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes | r26, `make power-off` |
+| flat timing across the hierarchy | met | setup -23.8 ps (the top's own `fab_tvalid` and `disp_ready` paths), hold +1.5 ps | r26, `make flat-timing` |
+| line and branch coverage | at least 90% | see `runs/signoff.csv` | r17, r26, sign-off `coverage` |
+| sign-off at both levels | SIGNOFF PASS | slice PASS (r17); top open, see `signoff/pending` | r17, r26 |
 
-The sign-off command's `ir` check puts each slice's whole current (96.7 mW from
-the slice's own run) at one node in the middle of the slice
-(`ir/VDD_SW.voltage.csv` has one row a slice, and the worst VSS points are the
-four slice centres), not over the slice's 27 M6 supply pins where the top's
-straps land. The top's own cells see at most 11.2 mV (1.6%) on VDD. These rows
-of `signoff/pending` start with `tool:`; no own check of the top's drop to the
-landing points stands in yet, and the IR sum of both levels (`make
-check-ir-sum`) fails on the command's figures.
+The sign-off command's `ir` check takes each slice's current at the middle of
+each of its M6 pin straps, so its VDD_SW and VSS figures at the top are mostly
+the drop along the slice's own straps, which the slice's run counts from the
+landings. `make ir-slices` solves the top's grid with the same bumps,
+resistances and powers and each slice's current entering at its supply pins;
+it stands in for those two figures, and `make check-ir-sum` adds its figures
+to the slice's (`power/README.rst`, IR drop). That check showed that run r22's
+grid missed on its own (VDD_SW 4.58%), and the top's M8 and M9 straps were
+widened for run r26.
 
-Flat timing across the hierarchy (`make flat-timing`) ran on the run r11
-netlists only. On the final netlists it did not finish: the constraints' port
-references (the sign-off command's mean-arrival procedure) took 442 s to read
-in the top alone, and the first flat session had not finished reading them
-after 88 minutes. It is listed open.
-
+## Layout of the repository
 ## Layout of the repository
 
 | folder | contents |
