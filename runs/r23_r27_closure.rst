@@ -138,9 +138,9 @@ the ECO's timing rounds came out the same to the picosecond; r26 below is this
 final layout.
 
 The second whole run (``signoff run signoff/fru_top.toml -j 12 --record``,
-from a clean worktree of commit 425c239 with the build folder linked, so the
-lock check had no ``../shared/lock`` beside it and read N/A; ``signoff lock``
-in the checkout passed):
+from a clean worktree of commit 425c239 with the build folder linked; the
+worktree had no copy of the locked limits beside it, so the lock check read
+N/A, and ``signoff lock`` in the checkout passed):
 
 ::
 
