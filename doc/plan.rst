@@ -709,7 +709,10 @@ A slice's current comes from one VDD_SW strap in three on M9 and spreads
 sideways in M8 and M9 to the landings on its M6 straps. With 1.6 um straps on
 both layers the top dropped 4.6% on VDD_SW (run r22's layout, with each
 slice's current spread over its supply pins, ``make ir-slices``); the wider
-straps take that below the top's 1.8% share (runs r23 to r26).
+straps take that below the top's 1.8% share (runs r23 to r26). The DRC deck,
+however, allows M9 at most 2 um wide, and the 7 um straps of run r26 break
+that rule in 144 places, so the grid is to take more M9 straps of at most
+2 um under each bump instead (``signoff/pending``).
 
 Bumps are on a 50 um pitch, in four rows at y = 34, 84, 134 and 184 um and 23
 columns centred on the die (``power/bumps.csv``, written by ``power/bumps.py``
@@ -898,7 +901,7 @@ placed cells (final)                         62,517          44,709
 utilisation                      63%         63.38%          --
 die (um)                         6:1 strip   251.6 x 138.2   1,214.5 x 218.2
 setup WNS, func, slow (ps)       >= 0        +19.2           -28.0
-hold WNS, fast (ps)              >= 0        +2.9            met
+hold WNS, fast (ps)              >= 0        +2.9            +3.2
 port register spread (ps)        <= 37       21.5            passes
 clock slew at TT (ps)            <= 60       45.5            62.95 (1 pin)
 SLVT share                       <= 32%      9.9%            28.1%
@@ -908,6 +911,7 @@ IR drop, own share               0.6 / 1.8%  0.51%           VDD_SW 1.69%,
                                                              check)
 write latency (cycles)           <= 6        6 (RTL)         6 (RTL)
 pixels_per_kcycle                >= 6,214    7,301 (RTL)     7,301 (RTL)
-workload power (mW)                          96.7            see runs
-sign-off                         PASS        PASS            open
+workload power (mW)                          96.7            483.6 (all)
+sign-off                         PASS        PASS            FAIL (DRC,
+                                                             levels); open
 ===============================  ==========  ==============  ==============

@@ -161,8 +161,33 @@ N/A, and ``signoff lock`` in the checkout passed):
     OPEN  clocks       21 of 24 items passed, 4980 s
     PASS  routing      6 of 6 items passed, 5456 s
 
-At the time of this record the run's DRC and levels checks had not reported;
-the verdict and their lines follow below when they do.
+The last two checks failed, and the verdict is FAIL:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 7212 s
+            fail rule/M9.W.5: 144 of 'Max. width of M9 : 2000nm' at (105.28, 109.08) in fru_top, (571.95, 109.08) in fru_top, (580.28, 109.08) in fru_top and 141 more; stock blocks have none
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail fru_slice: build/signoff/fru_slice/report.json says PASS, but changed since: rtl/top/fru_seq.sv, rtl/top/fru_disp_tx.sv
+    SIGNOFF FAIL fru_top (not signed off): 23 passed; failed: drc, levels; open: ir, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The deck allows M9 at most 2 um wide, and the grid step took 7 um with no
+word; run r22's 1.6 um straps were clean. So the grid that meets the IR share
+breaks DRC, and the next grid needs more M9 straps of at most 2 um under each
+bump instead of wider ones. A first estimate on the floorplan, 2 um every
+9 um with the sources of the old grid, read 2.23% on VDD_SW. The slice's
+sign-off report is from before the top's RTL change, and the slice's bench
+runs inside the top's RTL, so the command asks for a new whole run of the
+slice. Its design, bench and coverage checks passed again on the committed
+bench; the whole run was not repeated. Both are listed in
+``signoff/pending``.
+
+Other figures of the run (report.json): hold +3.2 ps at FF, power 483.6 mW,
+coverage 99.68% of lines and 99.22% of branches, mutants above both bars
+(survivors 4, 22, 23 and 26, and control 93), IR on VDD 1.12% by the command.
+With the own check's VDD_SW and VSS, the sum of both levels at 1.25 times
+the power is 2.76% on VDD_SW, 2.32% on VSS and 1.40% on VDD (``make
+check-ir-sum``, limit 3%).
 
 Own checks on r26 (``make`` targets of ``make signoff``, run one by one on
 the final files): the write latency (6 cycles), the scan shift through every

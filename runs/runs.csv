@@ -22,5 +22,5 @@ r22,fru_top,route,301d1ed,7d799d0,-25.2,-440.2,4.2,,0,,44800,28.9,r18's flow wit
 r23,fru_top,route,,,-232.9,-43241.4,7.1,,0,,,,first display queue change and the wider M8 and M9 (uncommitted; commit 34a9df0 and 43e485a hold their later form); slice 3 clock enable register 640 um from its gate; ECO estimate; see r23_r27_closure.rst
 r24,fru_top,global route,,,-171.0,,,,,,,,as r23 with the enable registers locked beside their gates: their input from the sequencer misses; stopped
 r25,fru_top,route,,,-41.4,,,,,,,,as r23 with the enable registers two fifths of the way to the sequencer: slice 2 enable -96 ps at global route; ECO estimate; stopped
-r26,fru_top,route,34a9df0,43e485a,-33.3,-2764.6,7.8,,0,,,,enable copies beside the gates; own STA of the final SPEF; whole sign-off in runs/r23_r27_closure.rst
+r26,fru_top,route,34a9df0,3b1d0d0,-28.0,-865.8,3.2,,0,,44709,28.1,enable copies beside the gates; sign-off figures after the ECO's clock step; whole sign-off FAIL on M9 width (DRC) and the slice's stale report (levels); see r23_r27_closure.rst
 r27,fru_top,route,,,-72.3,-9236.1,7.6,,0,,,,head reset in its source multiplexer and fabric entries ungated; ECO estimate; stopped and taken back

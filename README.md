@@ -21,10 +21,13 @@ two reasons from the layout reports (`runs/rtl_freeze.rst`). It has run whole,
 and what it misses stands in `signoff/pending` with its figure: setup at the
 slow corner (-28.0 ps, `fab_tvalid` into the fabric input entries' clock gates
 and `disp_ready` into the display queue's head), one register clock pin's slew
-(62.95 ps of 60 at TT), and the IR drop on VDD_SW and VSS as the sign-off
-command reads it, at the middle of each slice's pin straps (listed as a limit
-of the command; the own check with each slice's current at its supply pins
-stands in and passes, see below). The records are `runs/r23_r27_closure.rst`,
+(62.95 ps of 60 at TT), the IR drop on VDD_SW and VSS as the sign-off command
+reads it, at the middle of each slice's pin straps (listed as a limit of the
+command; the own check with each slice's current at its supply pins stands in
+and passes, see below), 144 DRC markers of M9's 2 um maximum width on the
+7 um straps that were widened for that drop, and the levels check, which asks
+for a new whole run of the slice since the top's RTL changed. Its verdict is
+SIGNOFF FAIL on those last two. The records are `runs/r23_r27_closure.rst`,
 `runs/r17_r22_closure.rst` and `runs/rtl_freeze.rst`.
 
 ### RTL freeze
@@ -51,13 +54,14 @@ the top's display queue and slice clock enables for the reasons that
 | SLVT share | at most 32% of cells | slice 9.9%, top 28.1% | r17, r26, `make check-targets` |
 | die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r26 |
 | static IR drop, slice share | 0.6% | 0.51% (fed at the top's strap landings) | r17, sign-off |
-| static IR drop, top | 1.8% | own check: VDD_SW 1.69%, VSS 1.40%, VDD 1.27%; sign-off command: VDD 1.3% passes, VDD_SW 4.86% and VSS 4.36% at the slices' strap middles (open, `tool:`) | r26, `make ir-slices`, sign-off |
-| static IR drop, both levels at 1.25 times the power | 3% | VDD_SW 2.76%, VSS 2.32%, VDD 1.6% | r17, r26, `make check-ir-sum` |
+| static IR drop, top | 1.8% | own check: VDD_SW 1.69%, VSS 1.40%, VDD 1.27%; sign-off command: VDD 1.12% passes, VDD_SW 4.86% and VSS 4.36% at the slices' strap middles (open, `tool:`) | r26, `make ir-slices`, sign-off |
+| static IR drop, both levels at 1.25 times the power | 3% | VDD_SW 2.76%, VSS 2.32%, VDD 1.40% | r17, r26, `make check-ir-sum` |
 | scan shift through every chain | all chains | 8 chains of 8,158 to 8,233 cells at the top, 8 of 1,851 in the slice | r26, r17, `make scan-shift` |
 | power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes | r26, `make power-off` |
 | flat timing across the hierarchy | met | setup -23.8 ps (the top's own `fab_tvalid` and `disp_ready` paths), hold +1.5 ps | r26, `make flat-timing` |
-| line and branch coverage | at least 90% | see `runs/signoff.csv` | r17, r26, sign-off `coverage` |
-| sign-off at both levels | SIGNOFF PASS | slice PASS (r17); top open, see `signoff/pending` | r17, r26 |
+| line and branch coverage | at least 90% | slice 100% / 99.4%; top 99.7% / 99.2% | r17, r26, sign-off `coverage` |
+| DRC | no class of error beyond a stock block's | slice clean; top 144 markers of M9.W.5 (M9 at most 2 um) | r17, r26, sign-off |
+| sign-off at both levels | SIGNOFF PASS | slice PASS (r17); top FAIL (DRC, levels) with the rest open, see `signoff/pending` | r17, r26 |
 
 The sign-off command's `ir` check takes each slice's current at the middle of
 each of its M6 pin straps, so its VDD_SW and VSS figures at the top are mostly
@@ -67,7 +71,8 @@ resistances and powers and each slice's current entering at its supply pins;
 it stands in for those two figures, and `make check-ir-sum` adds its figures
 to the slice's (`power/README.rst`, IR drop). That check showed that run r22's
 grid missed on its own (VDD_SW 4.58%), and the top's M8 and M9 straps were
-widened for run r26.
+widened for run r26; its 7 um M9 straps break the deck's 2 um width limit, so
+the grid is to change again.
 
 ## Layout of the repository
 ## Layout of the repository
