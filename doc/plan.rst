@@ -912,6 +912,6 @@ IR drop, own share               0.6 / 1.8%  0.51%           VDD_SW 1.69%,
 write latency (cycles)           <= 6        6 (RTL)         6 (RTL)
 pixels_per_kcycle                >= 6,214    7,301 (RTL)     7,301 (RTL)
 workload power (mW)                          96.7            483.6 (all)
-sign-off                         PASS        PASS            FAIL (DRC,
-                                                             levels); open
+sign-off                         PASS        PASS            FAIL (DRC);
+                                                             open
 ===============================  ==========  ==============  ==============

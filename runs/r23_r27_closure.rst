@@ -177,12 +177,25 @@ breaks DRC, and the next grid needs more M9 straps of at most 2 um under each
 bump instead of wider ones. A first estimate on the floorplan, 2 um every
 9 um with the sources of the old grid, read 2.23% on VDD_SW. The slice's
 sign-off report is from before the top's RTL change, and the slice's bench
-runs inside the top's RTL, so the command asks for a new whole run of the
-slice. Its design, bench and coverage checks passed again on the committed
-bench; the whole run was not repeated. Both are listed in
-``signoff/pending``.
+runs inside the top's RTL, so the command asked for a new whole run of the
+slice, which follows below. The DRC miss is listed in ``signoff/pending``.
 
-Other figures of the run (report.json): hold +3.2 ps at FF, power 483.6 mW,
+The slice's whole sign-off was then repeated on the committed RTL and bench
+(``signoff run signoff/fru_slice.toml -j 14 --record``, 51 minutes, on run
+r17's unchanged layout): SIGNOFF PASS, 28 checks, setup +19.2 ps, hold
++2.9 ps, IR 0.51%, 96.7 mW, coverage 100% of lines and 99.4% of branches,
+mutants 90% and 95% (control). The top's levels check, run on its own after
+it, passed:
+
+::
+
+    SIGNOFF PASS fru_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  levels       1 of 1 items passed, 20 s
+
+So of the top's failures only DRC stands, with setup, the clock pin's slew
+and the command's IR open as listed.
+
+Other figures of the top's run (report.json): hold +3.2 ps at FF, power 483.6 mW,
 coverage 99.68% of lines and 99.22% of branches, mutants above both bars
 (survivors 4, 22, 23 and 26, and control 93), IR on VDD 1.12% by the command.
 With the own check's VDD_SW and VSS, the sum of both levels at 1.25 times

@@ -7,7 +7,7 @@ fru_slice,excepted_endpoints,0
 fru_slice,exceptions,5
 fru_slice,hold_slack_ns,0.002898
 fru_slice,period_ns,0.7407
-fru_slice,power_mw,96.6978
+fru_slice,power_mw,96.6971
 fru_slice,setup_slack_ns,0.019192
 fru_slice,synth_cells,53148
 fru_slice,timed_endpoints,64720

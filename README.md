@@ -15,8 +15,8 @@ the top (`fru_top`) on VDD, in ASAP7 at 1.35 GHz.
 
 **The slice is signed off; the top is not.** `signoff run signoff/fru_slice.toml`
 passed whole on the slice's final layout, run r17 (SIGNOFF PASS, all 28 checks,
-every mode and corner), and its function checks passed again on the committed
-bench. The top's final layout is run r26, on RTL changed after the freeze for
+every mode and corner), again on the committed RTL and bench after the top's
+RTL change. The top's final layout is run r26, on RTL changed after the freeze for
 two reasons from the layout reports (`runs/rtl_freeze.rst`). It has run whole,
 and what it misses stands in `signoff/pending` with its figure: setup at the
 slow corner (-28.0 ps, `fab_tvalid` into the fabric input entries' clock gates
@@ -24,10 +24,10 @@ and `disp_ready` into the display queue's head), one register clock pin's slew
 (62.95 ps of 60 at TT), the IR drop on VDD_SW and VSS as the sign-off command
 reads it, at the middle of each slice's pin straps (listed as a limit of the
 command; the own check with each slice's current at its supply pins stands in
-and passes, see below), 144 DRC markers of M9's 2 um maximum width on the
-7 um straps that were widened for that drop, and the levels check, which asks
-for a new whole run of the slice since the top's RTL changed. Its verdict is
-SIGNOFF FAIL on those last two. The records are `runs/r23_r27_closure.rst`,
+and passes, see below), and 144 DRC markers of M9's 2 um maximum width on the
+7 um straps that were widened for that drop. Its verdict was SIGNOFF FAIL on
+DRC and on the levels check, which passed on its own once the slice had run
+whole again. The records are `runs/r23_r27_closure.rst`,
 `runs/r17_r22_closure.rst` and `runs/rtl_freeze.rst`.
 
 ### RTL freeze
@@ -61,7 +61,7 @@ the top's display queue and slice clock enables for the reasons that
 | flat timing across the hierarchy | met | setup -23.8 ps (the top's own `fab_tvalid` and `disp_ready` paths), hold +1.5 ps | r26, `make flat-timing` |
 | line and branch coverage | at least 90% | slice 100% / 99.4%; top 99.7% / 99.2% | r17, r26, sign-off `coverage` |
 | DRC | no class of error beyond a stock block's | slice clean; top 144 markers of M9.W.5 (M9 at most 2 um) | r17, r26, sign-off |
-| sign-off at both levels | SIGNOFF PASS | slice PASS (r17); top FAIL (DRC, levels) with the rest open, see `signoff/pending` | r17, r26 |
+| sign-off at both levels | SIGNOFF PASS | slice PASS (r17 layout, run again on the final RTL); top FAIL (DRC) with the rest open, see `signoff/pending` | r17, r26 |
 
 The sign-off command's `ir` check takes each slice's current at the middle of
 each of its M6 pin straps, so its VDD_SW and VSS figures at the top are mostly
