@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.022]
 [[goal]]
 figure = "macro_area_um2"
 min = 10533
+
+# Outline at RTL freeze: 63% utilisation of the slice's measured cell and macro area
+[[goal]]
+figure = "die_area_um2"
+min = 34600
+max = 34800

@@ -50,3 +50,8 @@ output_ns = [0.0, 2.25]
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 6214
+
+# Outline at RTL freeze: four slices at 63% utilisation, channels of at most 12 um, bands and west end
+[[goal]]
+figure = "die_area_um2"
+max = 265100
