@@ -107,33 +107,39 @@ def points_under_pad(wires, net, layer, x, y):
 
 
 def bump_sites(die, blocks):
-    """Bumps on the pitch, centred on the die, VDD_SW and VSS over the slices, VDD and VSS elsewhere."""
+    """Bumps on the pitch, centred on the die. Every bump over the slice row, the channels
+    included, belongs to the slice nearest to it and carries VDD_SW or VSS; the bands and the
+    west end carry VDD and VSS."""
     x0, y0, x1, y1 = die
     columns = int((x1 - x0 - PAD) // PITCH) + 1
     rows = int((y1 - y0 - PAD) // PITCH) + 1
     left = x0 + (x1 - x0 - (columns - 1) * PITCH) / 2
     bottom = y0 + (y1 - y0 - (rows - 1) * PITCH) / 2
     slice_width, slice_height = blocks["size"]
+    placed = blocks["placed"]
+    row_west = min(bx for bx, _, _ in placed.values())
+    row_east = max(bx for bx, _, _ in placed.values()) + slice_width
+    row_south = min(by for _, by, _ in placed.values())
+    row_north = max(by for _, by, _ in placed.values()) + slice_height
     sites = []
     for row in range(rows):
         for column in range(columns):
             x = left + column * PITCH
             y = bottom + row * PITCH
-            region = None
-            for name, (bx, by, _) in blocks["placed"].items():
-                if bx <= x <= bx + slice_width and by <= y <= by + slice_height:
-                    region = name
             supply = (row + column) % 2 == 0
-            if region:
+            if row_south <= y <= row_north and row_west <= x <= row_east:
+                region = min(sorted(placed), key=lambda name: max(placed[name][0] - x, 0, x - placed[name][0] - slice_width))
                 net = "VDD_SW" if supply else "VSS"
             else:
                 net = "VDD" if supply else "VSS"
-                if x < min(bx for bx, _, _ in blocks["placed"].values()):
+                if x < row_west:
                     region = "west end"
-                elif y < bottom + (rows - 1) * PITCH / 2:
+                elif y < row_south:
                     region = "south band"
-                else:
+                elif y > row_north:
                     region = "north band"
+                else:
+                    region = "east end"
             name = f"{chr(ord('A') + row)}{column + 1:02d}"
             sites.append({"name": name, "net": net, "x": x, "y": y, "region": region})
     return sites

@@ -26,6 +26,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/post_pdn.tcl
 export SCAN_TCL = $(LEVEL_DIR)/scan.tcl
 
 include $(LEVEL_DIR)/place.mk
