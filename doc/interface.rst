@@ -86,8 +86,9 @@ disp_eye        out    eye of the frame
 
 A line is 512 beats, west to east: beat ``b`` of line ``y`` holds output
 pixels ``8b`` to ``8b+7``. ``disp_valid`` never falls while ``disp_ready`` is
-low. ``disp_data``, ``disp_sof``, ``disp_eol`` and ``disp_eye`` hold while
-``disp_valid`` is high and ``disp_ready`` low.
+low, except when ``rst_core_n`` resets the port. ``disp_data``, ``disp_sof``,
+``disp_eol`` and ``disp_eye`` hold while ``disp_valid`` is high and
+``disp_ready`` low.
 
 Register port (request/acknowledge, ``clk_reg``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,7 +171,7 @@ STATUS reads:
 bits   name          meaning
 =====  ============  ============================================================
 2:0    power_state   0 off, 1 waiting for the rail to fall, 2 waiting for the rail to rise, 3 starting, 4 on, 5 draining
-3      frame_active  an eye frame is in progress (from its first accepted beat to its last display beat, or until an abort or reset drops it and the line being sent has finished)
+3      frame_active  an eye frame is in progress, from its first accepted beat to its last display beat. After an abort it stays 1 until the lines already complete in the output buffers have been sent, and ``rst_core_n`` clears it.
 4      armed0        a START for the left eye is pending
 5      armed1        a START for the right eye is pending
 8      aborted       copy of FLAGS bit 0
@@ -203,7 +204,7 @@ ends. The host must write an eye's map before its ``START``: a map write while
 that eye's frame is armed or its input is in progress may or may not be seen
 by the frame (the order is free). Once the frame's last input beat has been
 accepted, the map can be written for the next frame. Register accesses to the maps wait while the unit reads
-them, so an access may take a few ``clk_core`` cycles longer during a frame.
+them, so an access may take up to 8 ``clk_core`` cycles longer during a frame.
 
 Frames
 ------
@@ -216,16 +217,18 @@ left-eye frame, and each frame is followed by one of the other eye. The host
 writes the map and the gaze of an eye, and then writes ``START`` with that
 eye. ``START`` arms one frame of the eye: it latches the gaze, the frame
 height, ``BAND`` and the coefficients. Each eye holds at most one arm; a
-``START`` for an eye that is already armed is ignored. Writes to ``GAZE``,
-``FRAME``, ``BAND`` or ``COEF`` after ``START`` take effect at the next
-``START`` of that eye.
+``START`` for an eye that is already armed is ignored. A write to ``GAZE0``
+or ``GAZE1`` after ``START`` takes effect at the next ``START`` of that eye.
+``FRAME``, ``BAND`` and ``COEF`` serve both eyes, so a write to them takes
+effect at the next ``START`` of either eye.
 
 Once the next frame's eye is armed and the previous frame's input has ended
 (its last input beat accepted), the unit reads the first map rows of that eye
 and sends the frame's configuration and first descriptors to the slices. This
-takes about 20 cycles. Until they have been sent, the frame's start-of-frame beat is not admitted:
-the unit may take it into its port register, and then holds ``fab_tready``
-low until the frame is admitted. A host that writes ``START`` early never
+takes about 20 cycles. Until they have been sent, the frame's start-of-frame
+beat is not admitted. The port has a two-entry buffer, so it may take the
+start-of-frame beat and the beat after it, and then holds ``fab_tready`` low
+until the frame is admitted. A host that writes ``START`` early never
 delays it. A start-of-frame beat whose ``fab_tuser[3]`` is not the expected
 eye is taken as the expected eye's frame and sets ``FLAGS.input_error``. The
 arm is used up when the start-of-frame beat is accepted. Arms survive a
@@ -289,9 +292,9 @@ full is accepted and discarded; an input row ends when every strip has its
 count, whatever ``fab_tlast`` says. A beat without ``fab_tuser[2]`` while no
 frame's input is in progress (in any power state) is accepted and discarded,
 and sets ``FLAGS.stray_beat``. After an abort or a core reset, beats are therefore
-accepted and discarded until a start-of-frame beat is presented; that beat
-is held (in the port register, with ``fab_tready`` low behind it) until the
-slices are on and its eye is armed.
+accepted and discarded until a start-of-frame beat is presented. That beat
+is held in the port buffer, with at most one beat behind it and
+``fab_tready`` low, until the slices are on and its eye is armed.
 
 Output
 ~~~~~~
