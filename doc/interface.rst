@@ -494,6 +494,263 @@ Timing of an access after a reset: the first ``reg_req`` may rise in the first
 ``clk_reg`` cycle after ``rst_reg_n`` rises; it is acknowledged once both
 domains are out of reset.
 
+Meeting points
+--------------
+
+Where two requests can meet on one address or resource, the tables below give
+the outcome, or say that the order is free. The last column names the run of
+the top-level testbench that drives the case and checks its outcome, or says
+``none`` where a directed run is still to be written.
+
+Register accesses
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - case
+     - outcome
+     - run
+   * - A write and a read of one address, at the register port
+     - They cannot meet there. The port takes one access at a time and the
+       next ``reg_req`` rises only after ``reg_ack`` has fallen, so accesses
+       are performed in the host's order, and a read returns the value left
+       by every earlier access.
+     - resets (every register written and read back)
+   * - A write to a register in the ``clk_core`` cycle in which the unit
+       reads it
+     - The unit sees the new value from the next cycle. ``CTRL`` and
+       ``DRAIN`` are read in every cycle (see Power and rail below). ``GAZE0``,
+       ``GAZE1``, ``FRAME``, ``BAND`` and ``COEF`` are read for a frame only
+       by ``START``, which is an access of its own, so the host's order
+       decides.
+     - foveated, errors (settings written after a ``START`` do not reach its
+       frame)
+   * - ``FRAME``, ``BAND`` or ``COEF`` written between the ``START`` of one
+       eye and the ``START`` of the other
+     - Each ``START`` latches the values of that moment. The earlier frame
+       keeps the earlier values, and the later ``START`` takes the new ones.
+     - foveated (the right eye's settings are written after the left eye's
+       ``START``)
+   * - ``DRAIN`` written during a drain
+     - The new value applies at once, against the cycles counted since the
+       drain began. A value at or below that count aborts within 2
+       ``clk_core`` cycles unless the drain ends first.
+     - none
+   * - A ``FLAGS`` bit set by the unit and cleared by the host
+     - A set in the cycle of the clear wins (see Registers). A flag that is
+       set between the host's read and its clear is cleared with the others,
+       so the host writes back only the bits that it has read as 1.
+     - none
+   * - ``STATUS`` or ``FLAGS`` read while a field changes
+     - The read returns every field as it stood at one ``clk_core`` edge
+       during the access, and the ``STATUS`` copies agree with ``FLAGS`` at
+       that edge. A later change shows in the next read, and a sticky flag is
+       never missed.
+     - none (foveated reads ``STATUS`` during frames, but checks only fields
+       that stay put)
+
+Maps and frames
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - case
+     - outcome
+     - run
+   * - A ``MAP_DATA`` access while the unit reads the maps
+     - The unit's read goes first and the access waits for it (see Density
+       maps). It is then performed once.
+     - foveated (map read-back during frames)
+   * - A map write of one eye while that eye's frame is armed or its input is
+       in progress
+     - The order is free. Each word is read when its tile row comes up, so
+       the frame may see some new words and some old ones.
+     - none
+   * - A map write of one eye once its frame's input has ended
+     - Seen by that eye's next frame only.
+     - rates (the left map written once the previous left frame's input has
+       ended)
+   * - A map or gaze write of one eye during a frame of the other eye
+     - No effect on the frame in progress. Seen by the next frame of the
+       written eye if written before its ``START``.
+     - foveated (the left eye written and armed while the right frame
+       arrives)
+   * - A half-1 ``MAP_DATA`` write after a half-0 write to another word or
+       eye
+     - One staging register serves both maps and every word. The half-1 write
+       stores bits 31:0 from the last half-0 write, whichever word or eye it
+       was for. A ``MAP_DATA`` read in between leaves the staging register
+       as it is.
+     - none
+   * - ``START`` of an eye that is armed
+     - Ignored. The arm keeps the settings of the first ``START``.
+     - errors
+   * - ``START`` of an eye whose frame is in progress
+     - That frame's arm was used up by its start-of-frame beat, so the
+       ``START`` arms the eye's next frame, with the settings of this moment.
+       Eyes alternate, so that frame comes after the other eye's next one.
+     - rates (after the frame's input has ended); none during its input
+   * - ``START`` of an eye in the cycle in which its start-of-frame beat is
+       accepted
+     - The arm is still set in that cycle, so the ``START`` is ignored. A
+       ``START`` written after ``STATUS`` has shown the eye's armed bit at 0
+       always arms.
+     - none
+   * - ``START`` while the slices are off, starting or draining
+     - The eye is armed. Its frame is admitted once the unit is in state 4.
+     - foveated (both eyes armed before the first power-up)
+   * - A start-of-frame beat while its frame cannot be admitted (eye not
+       armed, slices not on, or the frame's set-up still going out)
+     - The port buffer takes the start-of-frame beat and at most one beat
+       after it, and holds ``fab_tready`` low until the frame is admitted. No
+       beat is discarded.
+     - workload (the right frame's first beat follows the left frame's last
+       at once), data only; none for an unarmed eye or slices that are off
+   * - A beat with ``fab_tuser[2]`` set while a frame's input is in progress
+     - ``fab_tuser[2]`` is looked at only while no frame's input is in
+       progress. Here the beat is a beat of the frame in progress and counts
+       against its strip.
+     - none
+   * - A start-of-frame beat accepted in the cycle of an abort
+     - The beat belongs to the aborted frame and uses up its eye's arm. The
+       frame is dropped, and ``STATUS`` shows the eye not armed.
+     - none
+
+Power and rail
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - case
+     - outcome
+     - run
+   * - ``fov_enable`` cleared while a frame is in progress
+     - The unit drains (state 5). The frame's input and output go on, no
+       later frame is admitted, and the slices power down once the frame's
+       last display beat is taken and every slice is idle. A later
+       start-of-frame beat waits in the port until the next power-up.
+     - none (abort clears it only with the fabric stopped, so the drain
+       times out)
+   * - ``fov_enable`` cleared while an eye is armed and its frame's set-up
+       has been sent, but no beat of it taken
+     - The frame is not in progress, so the drain ends at once. The arm stays,
+       and the set-up goes out again after the next power-up.
+     - power (the right frame stays armed through the later power cycles and
+       is then checked)
+   * - ``fov_enable`` set again during a drain
+     - The drain goes on to state 0 and raises ``rail_off_req``. The unit then
+       waits in state 1 for ``rail_good`` low, so the PMIC always completes
+       one off-on cycle.
+     - none
+   * - ``fov_enable`` cleared while the slices start (state 3)
+     - The start-up completes in state 5, and the slices then power down.
+     - power
+   * - ``fov_enable`` cleared in state 1 or 2
+     - Back to state 0, with ``rail_off_req`` high.
+     - power
+   * - ``fov_enable`` set while ``rail_good`` is still high
+     - The unit waits in state 1 until it sees ``rail_good`` low.
+     - power
+   * - The drain time-out runs out with the fabric stopped
+     - Abort.
+     - abort
+   * - A drain ends in the cycle in which its time-out runs out, or in which
+       synchronised ``rail_good`` falls
+     - Against the time-out the drain ends normally, with no abort. Against
+       ``rail_good`` the abort wins and ``FLAGS.aborted`` is set.
+     - none
+   * - ``rail_good`` falls in state 4 during a frame
+     - Abort.
+     - abort (once while a beat is presented, once while the fabric streams
+       to every slice)
+   * - ``rail_good`` falls in state 3 or 5
+     - Abort, and ``FLAGS.aborted`` is set even when no frame is in
+       progress.
+     - none
+   * - A low pulse on ``rail_good`` in state 3, 4 or 5
+     - A low level that lasts more than one ``clk_core`` period (740.7 ps)
+       always aborts. A shorter one may or may not.
+     - none
+   * - A ``CTRL`` write or a ``FLAGS`` clear in the cycle of an abort
+     - The abort takes the unit to state 0 first. ``fov_enable`` is then
+       looked at in state 0, so the unit powers up again if it is set. A
+       clear of ``aborted`` in that cycle loses to the set.
+     - none
+
+Display
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - case
+     - outcome
+     - run
+   * - ``disp_ready`` low across a drain
+     - The frame in progress ends only when its last display beat is taken,
+       so the drain waits. If the frame has not ended ``DRAIN`` cycles after
+       the drain began, the unit aborts. The beat on the port stays as it is,
+       and the lines already complete in the output buffers leave when
+       ``disp_ready`` rises, in any power state.
+     - none
+   * - ``disp_ready`` low across an abort
+     - As above. The beat on the port stays, the complete lines leave when
+       ``disp_ready`` rises, and the next frame's lines follow them after the
+       power-up.
+     - abort (the display holds at a line end while the rail falls, takes one
+       line while the slices are off and the rest after the power-up)
+   * - ``disp_ready`` low when ``rst_core_n`` falls
+     - The port stops at once. ``disp_valid`` falls at one of the next two
+       ``clk_core`` edges, and the waiting beat is lost.
+     - none
+
+Resets in traffic
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - case
+     - outcome
+     - run
+   * - ``rst_reg_n`` alone during an access and a frame
+     - As in Resets. The frame goes on, and every register keeps its value.
+     - resets
+   * - ``rst_core_n`` alone during an access and a frame
+     - As in Resets. The frame is dropped, and an access whose ``reg_req``
+       stays high through the reset is performed once after it.
+     - resets
+   * - Both resets together during an access and a frame
+     - As in Resets.
+     - resets
+   * - Either reset or both in any phase of an access, after an odd or even
+       number of accesses, with a new access during the reset or in the
+       first cycle after it
+     - The access is performed once or not at all (as in Resets), and none is
+       performed twice or without a request.
+     - resets (each kind at eight points of the access, with ``MAP_PTR``
+       counting the accesses performed)
+   * - A fabric beat presented as ``rst_core_n`` falls
+     - No beat is taken at an edge 440 ps or more after the fall.
+     - resets (the port checker fails any such transfer)
+   * - ``rst_core_n`` while an eye is armed
+     - The arm is cleared. The next frame is a left one, and needs a new
+       ``START``.
+     - none
+   * - ``rst_core_n`` in a powered state
+     - The slices are clamped within two ``clk_core`` edges. After the
+       release ``rail_off_req`` is 1, and the next power-up waits for
+       ``rail_good`` low.
+     - resets (a core reset mid-frame, then a power-up)
+
 Slice boundary
 --------------
 
