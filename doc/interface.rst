@@ -571,7 +571,8 @@ Maps and frames
        the frame may see some new words and some old ones.
      - none
    * - A map write of one eye once its frame's input has ended
-     - Seen by that eye's next frame only.
+     - Not seen by that frame. Seen by the eye's next frame if written before
+       that frame's ``START``.
      - rates (the left map written once the previous left frame's input has
        ended)
    * - A map or gaze write of one eye during a frame of the other eye
