@@ -14,9 +14,11 @@ RTL_COMMON = rtl/common/fru_pkg.sv $(filter-out rtl/common/fru_pkg.sv,$(sort $(w
 fru_slice_RTL = $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 fru_top_RTL = $(RTL_COMMON) rtl/slice/fru_slice.sv $(sort $(wildcard rtl/top/*.sv))
 fru_top_BLACKBOXES = fru_slice
-# The display queue's head follows disp_ready, which arrives late in the cycle, so it keeps its
-# enable multiplexers: a clock gate would take its clock early in the tree
-fru_top_CLOCK_GATE_EXCEPT = u_disp_tx.head_*
+# The top infers no clock gates: a gate takes its clock ahead of its registers, and its
+# enable loses that time (run r26: the fabric entries' gates 245 ps ahead of the port
+# registers), while the top's clock tree is balanced without the time behind gates
+# (doc/plan.rst, Clock structure). The slices' own gates are instantiated and stay.
+fru_top_CLOCK_GATE_EXCEPT = u_*
 
 # Results of each level
 fru_slice_SYNTH = build/fru_slice/synth.v
@@ -100,7 +102,8 @@ build/$(1)/placed.def: build/$(1)/stamps/place.digest
 # Clock tree, with hold and setup repair on the built tree
 build/$(1)/stamps/cts.digest: build/$(1)/placed.def FORCE
 	$$(call digest,build/$(1)/placed.def constraints/$(1).sdc flow/route.mk flow/$(1)/route.mk \
-	  flow/pre_cts.tcl flow/post_cts.tcl $$(call TOOL_CTS,$(1)))
+	  flow/pre_cts.tcl flow/post_cts.tcl $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl) \
+	  $$(call TOOL_CTS,$(1)))
 
 # Each stage starts from the saved database of the one before, since a new floorplan
 # empties the flow's folder while an unchanged placement is kept
@@ -139,7 +142,7 @@ $(eval $(call level_rules,fru_top))
 # ECO of the top on its routed database (tools/eco.tcl): setup and hold repair on extracted
 # parasitics, then the clock pins' slew, each rerouted by the layout tool, then fill. The
 # slice needs none.
-ECO_SETUP_MARGIN = 5
+ECO_SETUP_MARGIN = 25
 ECO_HOLD_MARGIN = 8
 # Register clock pins at the slow corner; 65 ps there is about 55 ps at the typical corner,
 # where sign-off allows 60 (run r26 had one pin at 63)
@@ -248,7 +251,7 @@ check-floorplan-bad: $(fru_slice_PLACED_DEF)
 
 # Verification
 UNIT_TESTS = $(sort $(wildcard tests/unit/*/run.sh))
-BENCH_RUNS = workload:1 foveated:1 edges:1 power:1 abort:1 resets:1 errors:1 stress:1 rates:38
+BENCH_RUNS = workload:1 foveated:1 foveated:2 edges:1 power:1 abort:1 resets:1 resets:2 errors:1 stress:1 rates:38
 
 .PHONY: unit selftest bench latency
 latency:
