@@ -141,7 +141,8 @@ $(eval $(call level_rules,fru_top))
 
 # ECO of the top on its routed database (tools/eco.tcl): setup and hold repair on extracted
 # parasitics, then the clock pins' slew, each rerouted by the layout tool, then fill. The
-# slice needs none.
+# slice needs none. The ECO's own estimate read 16 ps better than the final extraction in
+# run r30, so setup aims at 25 ps.
 ECO_SETUP_MARGIN = 25
 ECO_HOLD_MARGIN = 8
 # Register clock pins at the slow corner; 65 ps there is about 55 ps at the typical corner,

@@ -645,49 +645,106 @@ bands, although none of them may be buffered over a slice.
 Clock structure
 ---------------
 
-The plan was two trunks from the west end, one along each band, with the slice
-pins counted as sinks with their own insertion delay from the slice's timing
-view, so that slice registers and top registers see about the same clock. The
-slice views carry that insertion as ``max_clock_tree_path``, and the tree
-builder balances against it.
+``clk_core`` enters at the west end and feeds one balanced tree: every top
+register, the four slice clock gates and, on the nearest leaves, the SRAM
+clock pins. The tree is balanced to the slice clock *pins*, not to the slice
+registers behind them, and the top infers no clock gates of its own, so every
+top register is a direct sink of the tree and the only gates are the four
+instantiated slice gates.
 
-The top keeps the tree builder's own tree, because hand-built trunks came out
-later in every form that was tried (``make trunk-trial``, which runs
-``tools/top_trunks.tcl`` on the placed top; figures of run r18 at
-the slow corner, estimated wires):
+Why balance to the pins
+~~~~~~~~~~~~~~~~~~~~~~~
 
-================  ==============================  =====================
-structure         top registers (ps)              slice clock pins (ps)
-================  ==============================  =====================
-builder's tree    1,051 to 1,082                  729 to 736
-two trunks        1,239 to 1,266                  903 to 916
-two trunks,       302 to 1,273 (not balanced)     477 to 1,198
-builder below
-express trunk     1,214 to 1,244                  900 to 903
-to the gates
-================  ==============================  =====================
+A slice's own tree adds about 330 ps at the slow corner (its view's
+``max_clock_tree_path``). Until run r29 the builder balanced the top's
+registers to the slice registers, so it first reached the far slice's gate
+(about 1,200 um of wire from the root, 600 to 700 ps) and then padded every
+top register to that plus 330 ps, 1.0 ns in all. With 5% late and early
+derates and no common-path credit for a port timed against a reference
+register, such a tree takes about 100 ps of each port's window at the slow
+corner, and half that again from the hold side at the fast corner, where the
+port registers need hold buffers that then lie on their setup paths.
 
-"Two trunks" puts a BUFx12 every 130 um along each band and lets the builder
-balance the whole clock below and between them; "builder below" gives it only
-the nets under the trunks (``-clk_nets``), so that each is balanced on its
-own and the trunk's delay stands as skew; the express trunk feeds only the
-four slice clock gates. A clock wire here costs about 100 ps every 130 to
-200 um even when buffered, so the far slice's gate cannot be reached much
-sooner than the builder reaches it (620 to 735 ps), and the top's registers
-then wait the slice's own insertion (about 330 ps) on top. The builder's
-tree holds the registers within 28 to 34 ps of each other (runs r18 to r22;
-the builder's lines are in tools/log_excerpts.rst); its summary line reports about 340 ps of skew because it
-counts the slice clock gates, which it reaches that much earlier on purpose.
-A clock gate therefore sits well ahead of its registers, which is why the
-display queue's head keeps its enable multiplexers, whose enable comes late
-from ``disp_ready``, and each slice's clock enable has its own register beside
-the slice's gate. The fabric input entries are gated, and ``fab_tvalid``
-missed their gates by 33 ps in run r26; run r27 gave them multiplexers too and
-came out worse elsewhere (runs/r23_r27_closure.rst).
+The top's registers that talk to slices are the transport registers (into the
+slices) and the first flop of each return (out of them). Every other top
+register talks only to top registers. So the slices can run late against the
+top by their own insertion, as long as the two boundary classes take it:
 
-The SRAM clock pins are taken off the net before the tree is built and joined
-to the nearest leaf of the same net afterwards, so that the SRAMs are clocked
-with the registers around them rather than by a tree of their own.
+- into the slices, the transport's last hop gains the 330 ps at setup, and at
+  hold its long wires (200 to 400 um) cover the same skew at the fast corner;
+- out of the slices, a return crosses only its clamp and the channel to a top
+  flop locked at the slice edge, and had 320 ps to spare in run r26, which
+  the skew takes.
+
+The builder is run with ``-no_insertion_delay`` (``tools/cts_fru_top.mk``)
+and gives the top's registers their clock at about the time the slice pins
+get theirs.
+
+Clock gates
+~~~~~~~~~~~
+
+A gate takes its clock ahead of the registers behind it by its own delay and
+whatever the builder puts below it. In run r28 the top's 577 inferred gates
+drove five or six registers each through up to four buffers, and took their
+clock 68 ps ahead of their registers on average and up to 200 ps ahead. The
+enable of a gate from a port then loses that time: ``fab_tvalid`` missed the
+fabric entries' gates by 24 to 28 ps in run r26. Balanced to the slice pins,
+the builder no longer counts the time behind a gate, so gated registers would
+also come out late against the rest. The top therefore keeps its enables as
+multiplexers (``fru_top_CLOCK_GATE_EXCEPT`` in the Makefile), for about 2,800
+more cells and some clock power; its clock power was 7.4 mW of 484 mW in run
+r26.
+
+Trunk
+~~~~~
+
+Long clock wires are repeated by the builder. Its spans follow from the wire's
+resistance and capacitance. A repeater stage of length L costs about
+t0 + 0.69 Rb (c L + Cb) + 0.38 r c L^2 + 0.69 r L Cb, and the delay per
+micron is least where 0.38 r c L^2 = t0 + 0.69 Rb Cb. On M6 at twice the
+width and spacing, r is about 6 ohm/um and c 0.19 fF/um; a large buffer at
+the slow corner has t0 of about 20 ps and Rb Cb of a few picoseconds, so L is
+about 220 um and a stage costs about 60 ps, 27 ps per 100 um. The builder
+gets that wire figure (``flow/fru_top/pre_cts.tcl``), a BUFx24 root, the
+BUFx24 to BUFx4 buffers and spans of at most 250 um. Every clock net that
+reaches no register is trunk: it gets twice the width and spacing on M4 to
+M7 (``flow/fru_top/post_cts.tcl``), and global routing keeps clock trunks on
+M4 to M7. Horizontal trunk runs in the bands, since over the slices only M7
+is free.
+
+Results
+~~~~~~~
+
+Insertion at the slow corner, by register group, and the worst setup slack of
+each path class, on the final databases (the layout tool's timer on the
+flow's extraction; sign-off's figures are in runs/):
+
+=================================  ===============  ===============  =================
+group or path class                r26              r29              r30
+=================================  ===============  ===============  =================
+fabric port registers              980 to 1,023     978 to 1,019     712 to 731
+display port registers             975 to 1,013     945 to 989       720 to 741
+transport registers                986 to 1,023     978 to 1,021     711 to 733
+return registers                   972 to 1,021     950 to 1,016     695 to 761
+slice clock pins                   670 to 677       703 to 717       747 to 764
+inferred clock gates               782 to 969       796 to 957       none
+fabric inputs, setup               -23.8            -73.3            +9.7
+``disp_ready``, setup              -16.2            -59.4            +9.6
+display outputs, setup             +22.3            +12.8            +38.3
+into the slices, setup             -16.2            -53.8            +28.2
+out of the slices, setup           +319.8           +218.7           +68.1
+all paths, hold (fast corner)      +1.5             +10.7            +5.6
+=================================  ===============  ===============  =================
+
+Insertion is in picoseconds, the mean arrival of each group's clock pins at
+the slow corner with the late derate; slack is in picoseconds in func. Run r26
+is the builder's stock tree balanced to the slice registers, with inferred
+gates; r29 added the trunk rule and figures and took the fabric entries' gates
+out, and put the slices 60 ps later by two buffers after each slice gate;
+r30 is the structure above (runs/r28_r30_closure.rst). Hand-built trunks
+(``make trunk-trial``, run r18) came out later than the builder's tree in
+every form that was tried, since the builder then still balanced the top to
+the slice registers.
 
 ``clk_reg`` has a small tree in the west end (latency about 300 ps, skew
 under 10 ps). In shift mode both clocks run from the tester at 100 MHz through
@@ -697,36 +754,34 @@ Power grid and bumps
 --------------------
 
 Each slice brings VDD_SW and VSS out as M6 straps. The top meshes M7 to M9 over
-the whole die. M8 carries the long straps along the row, VDD and VSS in the
-bands (1.6 um every 10 um) and VDD_SW and VSS over the slices (2 um every
-6 um, the layer's widest strap at the 1 um spacing of long wires), and M7
-straps drop onto the slices' M6 straps and onto the lower straps of the bands
-and the west end. M9 runs north to south over the whole die, 7 um wide, one
-strap of each net in every 25 um, so that each bump has a strap of its net
-under its pad.
+the whole die. M7 runs north to south with all three nets and drops onto the
+slices' M6 straps and onto the lower straps of the bands and the west end. Over
+the bands and the west end, M8 (1.6 um every 10 um) and M9 (2 um every 6 um)
+carry VDD and VSS. Over each slice they carry VDD_SW and VSS alone, a 2 um
+strap of each every 6 um on both layers, the densest that the deck's 2 um
+width limit and 1 um spacing of long wires allow, and about four straps of
+each net lie under a bump's pad. The slice rows' M8 straps continue across the
+channels, so VDD_SW is one net, and the M9 straps over the slices are pins of
+VDD_SW and VSS. ``power/README.rst`` derives the strap sizes from the current
+of one bump, and gives the drop solver's figures on the floorplan: VDD_SW
+1.10% and VSS 0.59% at the slices' pins, where run r26's 7 um M9 straps, with
+VDD among them over the slices, gave 1.69% and broke the deck's width rule.
 
-A slice's current comes from one VDD_SW strap in three on M9 and spreads
-sideways in M8 and M9 to the landings on its M6 straps. With 1.6 um straps on
-both layers the top dropped 4.6% on VDD_SW (run r22's layout, with each
-slice's current spread over its supply pins, ``make ir-slices``); the wider
-straps take that below the top's 1.8% share (runs r23 to r26). The DRC deck,
-however, allows M9 at most 2 um wide, and the 7 um straps of run r26 break
-that rule in 144 places, so the grid is to take more M9 straps of at most
-2 um under each bump instead (``signoff/pending``).
-
-Bumps are on a 50 um pitch, in four rows at y = 34, 84, 134 and 184 um and 23
+Bumps are on a 50 um pitch, in four rows at y = 34, 84, 134 and 184 um and 24
 columns centred on the die (``power/bumps.csv``, written by ``power/bumps.py``
 from the floorplans). The outer rows fall in the bands and the two middle rows
-over the slices.
+over the slice row, where every bump, the column over the first channel
+included, feeds the slice nearest to it.
 
 =======  =====  ======  ===
 sites    VDD    VDD_SW  VSS
 =======  =====  ======  ===
-96       28     20      48
+96       27     21      48
 =======  =====  ======  ===
 
-Each slice has 5 VDD_SW and 5 VSS bumps above it, in a checkerboard. These
-sites are the bump view and the top's IR sources. The slice is judged from the
+Each slice has 5 VDD_SW and 5 VSS bumps above it in a checkerboard, and
+``u_slice_1`` 6 of each. These sites are the bump view and the top's IR
+sources. The slice is judged from the
 points where the top's M7 straps land on its M6 straps, since its own straps
 cannot spread one bump's current over 100 um (26% drop when fed at its 10
 bump sites alone); the top's run covers the drop from the bumps down to those
@@ -741,7 +796,7 @@ in the top, on each rail. Sign-off judges each level at workload power
 against its own share. VDD has no slice share, so its drop stays within
 1.8% x 1.25 = 2.25%. For the SRAMs alone a slice draws 6 x 3.5 + 3 x 2 = 27 mW
 and the top 2 x 2 + 4 x 6 = 28 mW. VDD_SW then carries 4 x 27 / 0.7 = 154 mA,
-7.7 mA per bump, before the cells, whose power comes from the workload run.
+7.3 mA per bump, before the cells, whose power comes from the workload run.
 
 Scan
 ----
@@ -867,6 +922,47 @@ column against a model of the bank contents.
        checker on both ports.
    * - error runs
      - Stray beats, wrong counts, wrong eye, ``fab_tlast`` mismatches.
+
+Mutants the ports do not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's mutant check in the whole sign-off of run r26 caught 26 of 30
+mutants and 19 of 20 in control logic. The bench sees only the top's ports,
+and none of the five survivors changes anything there that the interface
+specifies. Each was run against the command's own mutated netlist in all
+eleven bench runs; for 22, 23, 26 and 93 the ports matched the design cycle
+for cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - why the ports do not show it
+   * - 4, ``u_seq.slice_run`` inverted
+     - The merge then grants lines only in every other cycle, so a line can
+       start a cycle later (74,463 cycles for the workload run against
+       74,456, both 7,301 pixels per 1,000 cycles). The interface gives the
+       throughput only as a lower bound, and the reference model computes
+       pixels, not cycles, so no run can predict the exact cycle count.
+   * - 22, ``out_valid`` of slice 1 never reset
+     - The slice reset is held for 16 clocked cycles and the stage in front of
+       the output register is cleared in the first of them, so ``out_valid``
+       is 0 from the second. The clamps open two cycles after the release.
+   * - 23, ``u_reg_reset_to_core.stage2`` never reset
+     - The core end of the handshake is reset one ``clk_core`` cycle after
+       ``rst_reg_n`` falls instead of at once. An access that reaches its
+       execute stage in that cycle is then performed but not acknowledged,
+       which the interface allows ("performed once or not at all"). A sweep
+       of the reset across one ``MAP_DATA`` write found such offsets.
+   * - 26, clock enable of slice 1 stuck at 1
+     - The slice clock keeps running while the slice is off, which changes
+       only power. The extra edges come while the slice is in reset or
+       clamped, and every power-up resets it for 16 cycles before the clamps
+       open.
+   * - control 93, bit 2 of ``east_slot`` in slice 3 held at 1
+     - Slice 3 receives no east halo beats, because the frame's east edge is
+       never joined, so its east halo store is never written or read.
 
 Our own scripts cover the rest:
 

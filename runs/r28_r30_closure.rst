@@ -1,0 +1,142 @@
+r28 to r30: the top's grid, its clock structure and the transport's hop
+=====================================================================
+
+These runs follow run r26, whose whole sign-off failed DRC on 144 markers of
+M9.W.5 (7 um M9 straps against the deck's 2 um) and left setup open on
+``fab_tvalid`` into the fabric entries' clock gates and ``disp_ready`` into
+the display head (runs/r23_r27_closure.rst). The slice is unchanged. Slacks
+below are the layout tool's timer on each run's final netlist and extraction,
+func mode, setup at the slow corner and hold at the fast one, unless a line
+says otherwise.
+
+r28: the grid alone
+-------------------
+
+The grid over the slices now carries VDD_SW and VSS alone on M8 and M9, each
+a 2 um strap every 6 um, with the slice rows' M8 straps carried across the
+channels (power/README.rst, commit ee5d333). On the floorplan database the
+drop solver gave VDD_SW 1.10% and VSS 0.59% at the slices' pins, against
+1.69% and 0.79% with r26's grid, and the deck's M7 to M9 and V7 to V8 rules on
+the grid alone found only V7.M8.AUX.2, a rule that stock blocks break too and
+that sign-off does not judge.
+
+The rest of the flow was r26's, and the placement came out the same to the
+nanometre, but the routed top did not:
+
+::
+
+    [INFO RCX-0910] Routed: setup slack -132.990, total -28270.221, hold slack 3.113, pins at or over limits 0.
+    worst slack max -126.1
+
+===================  ======  ======
+path class           r26     r28
+===================  ======  ======
+fabric inputs        -23.8   -13.5
+``disp_ready``       -16.2   -53.2
+display outputs      +22.3   -57.2
+into the slices      -16.2   -126.1
+===================  ======  ======
+
+The worst path ran from ``u_dist.slice_in_data[798]``, placed at x = 590 um
+in both runs, through eight small buffers to slice 3's pin at x = 990 um
+(442 ps of the 740.7). The top was closing by luck: a grid change that
+touches no signal layer moved it by 100 ps.
+
+Tree trials
+-----------
+
+To see where the clock's time goes, the tree was built alone on placed
+databases, with the post-tree SDC and estimated wires, and timed by group
+(pre-repair slacks, so only the differences count):
+
+=============================================  ========  ======  =======  =====  =====  ======
+trial                                          top regs  slices  fabric   disp_  disp   into
+                                                         (pins)  inputs   ready  out    slices
+=============================================  ========  ======  =======  =====  =====  ======
+X0: r26's options (r28's placement)            1,025     705     -71.8    -68.2  -45.1  -98.6
+X1: BUFx16f root, M6 wire figure, rule half    945       615     -59.5    -62.9  -84.1  -98.8
+X4: BUFx24 root, M6 at twice the width, 250    922       595     -58.1    -59.9  -41.0  -98.2
+um spans, rule full
+X8: X4 with every gate a leaf of the tree      1,018     688     -106.8   -78.0  -95.4  -106.8
+X13: X4 balanced to the slice pins             680       681     -54.2    -66.8  +19.7  +225
+(r29's placement)
+=============================================  ========  ======  =======  =====  =====  ======
+
+X8 left a register clock pin at 1.4 ns of slew and was dropped. A script that
+moved the buffers below a gate above it found only 18 gates with a single
+chain and made their registers later, and was dropped too. The top's 577
+gates drove five or six registers each, through up to four buffers, and took
+their clock 68 ps ahead of their registers on average and up to 200 ps.
+
+r29: trunk figures, no gates at the fabric entries, slices 60 ps later
+-------------------------------------------------------------------------
+
+A first r29 also held each slice's transport registers to a region of the
+north band between the fabric pins and the slice. The regions covered almost
+the whole band, so the tree's buffers had nowhere to go:
+
+::
+
+    [INFO CTS-0901]  Latency 768.1 - 1554.2 ps, skew 786.1 ps, largest slew at a register 527.5 ps, wire 28879 um
+
+It was stopped after the tree and the regions were taken out. r29 then ran
+with X4's options, the fabric entries' enables as multiplexers, and two
+buffers after each slice gate, 60 ps at the slow corner.
+
+===================  ======  ======
+path class           r26     r29
+===================  ======  ======
+fabric inputs        -23.8   -73.3
+``disp_ready``       -16.2   -59.4
+display outputs      +22.3   +12.8
+into the slices      -16.2   -53.8
+hold                 +1.5    +10.7
+===================  ======  ======
+
+The tree on the flow's own estimate did not shrink (top registers at 996 ps,
+against 1,007 in r26), and the fabric inputs got worse: without the gate,
+``fab_tvalid`` reaches the entries' data pins through the hold buffers that
+the fast corner asks of ``fab_tdata`` (four BUFx2, 100 ps at the slow corner,
+on ``u_fabric_rx.entry_data[33]``). A deep tree costs the ports at both
+corners, setup by the slow corner's derates and hold by the fast corner's.
+
+r30: balanced to the slice pins, no inferred gates
+---------------------------------------------------
+
+The builder balanced the top's registers to the slice registers, 330 ps
+behind the slice pins, and the top waited for them (doc/plan.rst, Clock
+structure). r30 balances to the slice pins (``-no_insertion_delay``), infers
+no clock gates in the top, and keeps X4's trunk options and the trunk rule;
+the slice gate buffers of r29 are gone, since the slices now run 330 ps late
+anyway (commits 03e7898, b36e7d3).
+
+::
+
+    [INFO CTS-0901]  Latency 695.0 - 743.1 ps, skew 48.1 ps, largest slew at a register 44.9 ps, wire 13618 um
+    [INFO RCX-0910] Routed: setup slack -10.864, total -38.898, hold slack -10.151, pins at or over limits 43.
+    [INFO RCX-0911] Round 2 kept: setup slack 15.565, total 0.000, hold slack 8.189, pins at or over limits 0.
+
+The ECO's own estimate then read 16 ps better than the final extraction
+(setup -0.5 ps on ``u_disp_tx.store_count[1]``, fabric inputs +0.1 ps), so
+the ECO now aims at 25 ps (r30 below is that second ECO on the same routed
+database):
+
+::
+
+    [INFO RCX-0911] Round 2 kept: setup slack 25.892, total 0.000, hold slack 2.609, pins at or over limits 0.
+    [INFO CTS-0905] Round 1 undone: skew of clk_core 399.5 ps, slew 107.8 ps, setup slack 3.6 ps, hold slack -31.2 ps, ...
+
+===================  ======  ======  ======
+path class           r26     r29     r30
+===================  ======  ======  ======
+fabric inputs        -23.8   -73.3   +9.7
+``disp_ready``       -16.2   -59.4   +9.6
+display outputs      +22.3   +12.8   +38.3
+into the slices      -16.2   -53.8   +28.2
+out of the slices    +319.8  +218.7  +68.1
+hold                 +1.5    +10.7   +5.6
+===================  ======  ======  ======
+
+The top's registers take their clock at 695 to 761 ps at the slow corner,
+against 972 to 1,023 ps in r26, and the tree has 13.6 mm of wire instead of
+22 to 28. The ECO's clock step undid its round on ``clk_core`` as in r26.
