@@ -275,3 +275,82 @@ working the same kind of cases through the fixed plan and interface.
        stays low after it.
      - rail-loss and reset runs followed by a frame, with the protocol
        checker, and the write-latency script (start of frame, idle pipe)
+
+Closure review
+--------------
+
+These findings came from reading the run records, layout pictures,
+constraints, grid and clock scripts and ``signoff/pending`` after run r26,
+the first layout that ran whole through sign-off at both levels. Each was
+then shown by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The top's M9 straps were 7 um wide against the deck's 2 um maximum:
+       144 markers of M9.W.5 in run r26's whole sign-off, which the grid step
+       drew without a warning. Over the slices a third of M9 carried VDD,
+       whose bumps and cells are in the bands.
+     - medium
+     - M8 and M9 over each slice carry VDD_SW and VSS alone, a 2 um strap of
+       each every 6 um, sized from one bump's current in
+       ``power/README.rst``; the slice rows' M8 straps cross the channels so
+       VDD_SW is one net. On the floorplan the drop solver reads VDD_SW 1.10%
+       (1.69% before), and the deck's rules for M7 to M9 find only the via
+       rule that stock blocks break too.
+     - run r28's floorplan (runs/r28_r30_closure.rst), sign-off drc on run
+       r30
+   * - C2
+     - Bumps B09 (VSS) and C09 (VDD) sit over the 12 um channel between
+       ``u_slice_0`` and ``u_slice_1`` and were labelled band bumps, so C09
+       fed no VDD cell.
+     - low
+     - ``power/bumps.py`` gives every bump over the slice row to the slice
+       nearest to it (B09 and C09 to ``u_slice_1``, 1.4 um away); VDD_SW and
+       VSS get equal counts over the slices, since a slice returns on VSS
+       what it draws on VDD_SW.
+     - ``power/bumps.csv`` (27 VDD, 21 VDD_SW, 48 VSS), sign-off ir on run
+       r30
+   * - C3
+     - Top setup at the slow corner missed by 28 ps on ``fab_tvalid`` into
+       the fabric entries' clock gates and ``disp_ready`` into the display
+       head (run r26). The tree was about 1 ns deep, balanced to the slice
+       registers, so the 5% derates took about 100 ps of each port's window,
+       and the gates took their clock up to 200 ps before their registers.
+     - medium
+     - The tree is balanced to the slice clock pins, the top infers no clock
+       gates, and the trunk gets twice the width and spacing and spans
+       sized from the wire's RC (doc/plan.rst, Clock structure). The top's
+       registers take their clock at 695 to 761 ps instead of 972 to
+       1,023 ps; setup +9.6 ps and hold +5.6 ps in run r30 (the layout
+       tool's timer).
+     - runs r28 to r30, the tree trials, sign-off slack on run r30
+   * - C4
+     - Flat timing missed by 16.3 ps from ``u_dist`` into ``u_slice_3``
+       (run r26), 126 ps in run r28 on the same placement: a transport
+       register 400 um short of the slice, and slice registers balanced with
+       the top's.
+     - medium
+     - The slices now take their clock about 330 ps after the top's
+       registers (their own tree), which the transport's hop gains and the
+       returns, with 320 ps to spare, lose. Holding the transport registers
+       to regions of the band was tried first and broke the clock tree
+       (run r29).
+     - ``make flat-timing`` on run r30: into the slices +28.2 ps setup,
+       +26.9 ps hold, every session met
+   * - C5
+     - One register clock pin, ``u_regs.core_rdata[27]``, had 62.95 ps of
+       slew at the typical corner (limit 60) at the end of a long wire from a
+       leaf (run r26).
+     - low
+     - The tree is built anew from the slice-pin balance, without the gates'
+       sub-trees, and its largest slew at a register is 44.9 ps at the slow
+       corner (run r30, the builder's figure).
+     - sign-off clocks on run r30
