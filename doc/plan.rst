@@ -43,7 +43,7 @@ Units of the top:
      - Port registers, per-strip beat counts checked against the map, halo
        marking, and one credit counter per slice.
    * - ``fru_dist``
-     - The 256-bit distribution along the north band. The port register
+     - The 256-bit distribution along the north band. The port buffer
        steers straight into one transport register on each side, and no ready
        runs backwards (credits stand in for it).
    * - ``fru_map``
@@ -110,25 +110,26 @@ sign-off derates them by 10% and every figure here uses 240 ps.
 Input and distribution
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The fabric port stage is two registers deep, and ``fab_tready`` comes from a
-register that says whether the second one is free. It can't depend on the beat
-being presented, because the 300 ps budgets on both sides of the fabric would
-leave 740.7 - 300 - 300 - 22 = 118.7 ps for a path from ``fab_tuser`` to
-``fab_tready``. So the port can't look at a beat's strip before it accepts it,
-and it can't refuse a start-of-frame beat by its flag alone (Ankara-FRU design
-review, P5).
+The fabric port takes beats into a two-entry buffer at the pins, and
+``fab_tready`` comes from a register that says whether an entry will be free
+at the next edge. It can't depend on the beat being presented, because the
+300 ps budgets on both sides of the fabric would leave
+740.7 - 300 - 300 - 22 = 118.7 ps for a path from ``fab_tuser`` to
+``fab_tready``. So the port can't look at a beat's strip before it accepts
+it, and it can't refuse a start-of-frame beat by its flag alone (Ankara-FRU
+design review, P5).
 
-Between frames this works out as follows. Once a frame's input has ended,
-the port knows that the next beat starts a frame, and it holds ``fab_tready``
-low until the next frame is armed and its configuration and first
-descriptors are out. The start-of-frame beat then waits outside. After an
-abort or a core reset the port accepts and discards beats until a start of
-frame comes, so ``fab_tready`` is high when that beat arrives. If the frame
-can't start yet, the beat is accepted and held in the port register, and
-``fab_tready`` stays low after it until the slices are on and the eye is
-armed.
+Between frames the port therefore keeps taking beats while it has room. A
+start-of-frame beat that comes before its frame can start (eye not armed,
+slices not on, or the frame's configuration and first descriptors still
+going out) waits at the head of the buffer. The next beat takes the second
+entry, and ``fab_tready`` then stays low until the frame is admitted. A beat
+without the start-of-frame flag that comes while no frame's input is in
+progress is accepted and discarded (``FLAGS.stray_beat``). That is how the
+rest of a frame cut off by an abort or a core reset leaves the fabric before
+the next start of frame.
 
-A beat in the port register moves on when its slice has a credit. The top
+A beat at the head of the buffer moves on when its slice has a credit. The top
 counts each strip's beats of every input row from the map, so it knows which
 beat is the first or last of a strip's coarse row. Such a beat also goes to
 the neighbouring slice as a halo beat in the same cycle, and then needs a
@@ -136,7 +137,7 @@ credit at both slices. The count also tells the top when an input row has
 ended, including rows that carry no beats.
 
 The distribution is one 256-bit word broadcast along the north band, with a
-valid, kind, tile column, rate and last flag for each slice. The port register
+valid, kind, tile column, rate and last flag for each slice. The port buffer
 sits at the middle of the slice row and drives a west transport register
 (for slices 0 and 1) and an east one (for slices 2 and 3), each about 245 um
 away. Descriptor and configuration beats take a bus cycle of their own. There
@@ -154,7 +155,7 @@ in the same edges as the write latency below:
 ====  =============================================================
 edge  step
 ====  =============================================================
-1     beat in the port register, credit checked
+1     beat at the head of the port buffer, credit checked
 2     beat in the transport register, counter decremented
 3     slice input register
 4     beat leaves the input buffer, ``in_credit`` register set
@@ -315,7 +316,7 @@ idle pipe without bank conflicts, the count is:
 ====  ===========================================================
 edge  register or write
 ====  ===========================================================
-1     port register at the fabric pins
+1     port buffer at the fabric pins
 2     transport register, west or east
 3     slice input register
 4     write stage (empty FIFO passes the beat straight through)
@@ -324,10 +325,13 @@ edge  register or write
 ====  ===========================================================
 
 A beat is two 128-bit words into one single-port bank, so its second word is
-the one that counts. A start-of-frame beat counts the same way once the frame
-is ready, because ``fab_tready`` keeps it outside until then. The one exception
-is the first start of frame after an abort or a reset, which may wait in the
-port register for the power-up.
+the one that counts. A start-of-frame beat counts the same way when its frame
+is ready (eye armed, slices on, configuration and first descriptors sent). One
+that comes earlier waits at the head of the port buffer until the frame is
+admitted, as described under Input and distribution. The write-latency script
+(``make latency``) sends an ordinary and a start-of-frame beat into an idle
+pipe with the frame ready, to ``u_slice_0`` and to ``u_slice_3``, and counts
+6 cycles in all four cases on the RTL.
 
 Clocks, resets and modes
 ------------------------
@@ -386,7 +390,7 @@ clock must then stay close to that mean, within 5% of the period (37 ps) or
    * - ``fab_tvalid``, ``fab_tdata``, ``fab_tuser``, ``fab_tlast``
      - in
      - 300 ps
-     - 418.7 ps to the port register
+     - 418.7 ps to the port buffer
    * - ``fab_tready``
      - out
      - 300 ps
@@ -842,7 +846,7 @@ the measured paths once the levels are routed.
    * - slice output flop, clamp, channel, top flop
      - one cycle, 444.4 ps outside the slice
      - output flops at the pins, clamp and top flop at the slice edge
-   * - port register to transport register (245 um)
+   * - port buffer to transport register (245 um)
      - 718.7 ps
      - about 100 ps of wire, each bit driving both transport registers
    * - transport register to slice input register (up to 240 um)
