@@ -813,10 +813,10 @@ and runs north through the channel to the next slice's north edge. The top
 segments are stitched by location from the east end back to the west edge.
 Each slice spreads its flops evenly over its eight chains (1,851 each), and the
 top cuts its own ``clk_core`` flops into eight slabs from south to north, one
-segment each (722 cells), walked from the east end back to the west edge in
-columns of 5 um. A chain is 8,126 cells long (8,201 with the ``clk_reg``
-flops), and ``make scan-shift`` shifts through all of them on the final
-netlists.
+segment each, walked from the east end back to the west edge in columns of
+5 um. In run r26 a top segment held 754 cells, so a chain was 8,158 cells
+long, and chain 7 was 8,233 with the 75 ``clk_reg`` flops at its end.
+``make scan-shift`` shifts through every chain of the final netlists.
 
 The ``clk_reg`` flops go at the end of one segment, just before its
 ``scan_out``. The only link between the two clock trees then runs from the
