@@ -881,51 +881,145 @@ Verification
 The interface and a SystemVerilog reference model, which works on the whole
 frame, come before the RTL. One self-checking top-level testbench, written
 from the interface, serves both levels, and the slices are tested where they
-stand (``dut.u_slice_0`` for power). ``fru_lb_arb`` is the hardest unit and
-comes first, with its own unit-level stress test of random rates per tile
-column against a model of the bank contents.
+stand (the sign-off command takes the slice at ``dut.u_slice_0``). Every run
+checks each display beat against the model, and a port checker runs beside
+it. The checker fails ``fab_tready`` high at an edge 440 ps or more after
+``rst_core_n`` falls, ``reg_ack`` high 2.75 ns or more after either reset
+falls, an unknown control output after reset, a display beat that changes or
+is withdrawn while ``disp_ready`` is low, and ``rail_off_req`` falling while
+``rail_good`` is still high.
+
+``make bench`` runs the list below in two states, with every flop starting
+from a random value, and ``make bench-four-state`` runs the same list from
+unknown values. The sign-off command runs it too, at both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 12 8 80
 
-   * - bench run
-     - what it checks
-   * - workload run
-     - Peak workload (every tile at full rate, ``ring_shift`` 0 and
-       ``band_shift`` 5 so that every pixel is in a band), both eyes back to
-       back at full size, strips in runs of 8. Prints ``FIGURE
-       pixels_per_kcycle`` (at least 6,214) and gives the activity for power.
-   * - foveated and random-rate runs
-     - Foveated maps and random rates, gaze and band settings against the
-       model.
-   * - strip-edge ramps
-     - Half- and quarter-rate ramps across x = 1024, 2048 and 3072, with and
-       without bands.
-   * - strip-order runs
-     - Rotation, raster order and random orders. Data only, except in the
-       workload run.
-   * - frame-boundary run
-     - Back-to-back frames with the next start of frame presented as early as
-       allowed, checking the last lines of the first frame.
-   * - back-pressure run
-     - ``disp_ready`` patterns, including long stalls.
-   * - register runs
-     - Every register, map access during frames, ``START`` ordering.
-   * - power-cycle run
-     - Three back-to-back power cycles, then a frame. Asserts that each credit
-       counter is full whenever its slice is idle.
-   * - drain time-out, rail-loss and quick off-on runs
-     - Foveation off with the fabric stopped, ``rail_good`` falling while
-       running, ``fov_enable`` toggled within a few cycles, each followed by a
-       frame.
-   * - reset runs
-     - Each reset alone in mid-traffic and both together, at the minimum
-       length, from a random start state, in every cycle of a register
-       transfer, with an access in the first cycle after, and a protocol
-       checker on both ports.
-   * - error runs
-     - Stray beats, wrong counts, wrong eye, ``fab_tlast`` mismatches.
+   * - run
+     - seeds
+     - what it drives and checks
+   * - ``workload``
+     - 1
+     - The peak workload. Both eyes back to back, 4096 pixels wide and one
+       tile row (64 lines) high, every tile at full rate, ``ring_shift`` 0 and
+       ``band_shift`` 4 so that every tile edge inside the frame carries a
+       band of 16 pixels. Strips come in runs of exactly 8, the right frame's
+       first beat follows the left frame's last at once, and ``disp_ready``
+       stays high. The run prints ``FIGURE pixels_per_kcycle`` (at least
+       6,214) and gives the activity for power.
+   * - ``foveated``
+     - 1, 2
+     - Three frames (left, right, left) with foveated and random-rate maps
+       around a random gaze, random band settings and one of four coefficient
+       sets (the reset kernel, linear, sharp, and random words that reach the
+       clipping). The left frames come in random strip order in runs of 1 to 8
+       and the right one in runs of 8, the fabric leaves gaps, and
+       ``disp_ready`` is high 60 to 95% of the time. Both eyes are armed before
+       the first power-up, and the second left frame's map and gaze are written
+       and armed while the right frame arrives. ``ID`` and ``STATUS`` reads and
+       map read-back run during the frames, after a check of every register's
+       reset value. Seed 1 makes the first frame two tile rows high.
+   * - ``edges``
+     - 1
+     - Ramps across x = 1024, 2048 and 3072. The left frame, two tile rows
+       high, has a joined half-rate edge at 1024, a joined quarter-rate edge
+       at 2048 (rate codes 2 and 3 side by side) and a half-to-quarter step at
+       3072, bands away from the strip edges and a quarter-rate tile row
+       below. The right frame has a joined quarter-rate edge at 1024, a
+       half-to-quarter step at 2048 and a joined half-rate edge at 3072, bands
+       on every edge and half rate elsewhere, so that every odd input row is
+       empty. It arrives in raster order while ``disp_ready`` is high half the
+       time.
+   * - ``power``
+     - 1
+     - The rail is still up at the start, so the unit must first see it fall.
+       Three power cycles without traffic, ``fov_enable`` cleared while the
+       slices start, then a frame that must reach 6,214 pixels per 1000
+       cycles. A right frame armed next stays armed through ``fov_enable``
+       cleared in the rise wait and through an off-on request made while the
+       rail is still falling (withdrawn in the fall wait and made again), and
+       is then checked the same way.
+   * - ``abort``
+     - 1
+     - A drain time-out (``DRAIN`` 3000) with the fabric stopped a third into a
+       frame, then ``rail_good`` falling twice while running, once while a beat
+       is presented and the display holds at a line end, once while the fabric
+       streams to every slice. After each abort the complete lines leave and
+       the frame stops at a line end. The fabric goes on with a few beats of
+       the frame, which are taken as stray beats, the unit powers up again, and
+       the next frames are checked, a left one first and then the right frame
+       armed before the abort.
+   * - ``resets``
+     - 1, 2
+     - Every reset at the minimum of 40 ns, at a random point of the clock
+       cycle. ``rst_reg_n`` alone during a frame and a ``STATUS`` read (the
+       frame goes on and the registers keep their values), ``rst_core_n``
+       alone during a frame and a ``GAZE0`` write that waits it out (the write
+       is done once, the maps are kept, the next frame is a left one), and
+       both together during a frame and an ``ID`` read, each followed by a
+       frame. Then 96 episodes of a register access meeting a reset: each
+       kind of reset, after an odd and an even number of accesses, with a
+       second access during the reset or in the first cycle after it, at
+       eight points across the access, with ``MAP_PTR`` counting the accesses
+       performed. It also writes all ones to the read-write registers and
+       checks that their unused bits read 0 and that ``ID`` ignores writes.
+   * - ``errors``
+     - 1
+     - Stray beats before any frame and between frames (some with
+       ``fab_tlast``), an extra beat for a strip that has all its beats, a
+       misplaced ``fab_tlast``, a start of frame with the wrong eye, and a
+       second ``START`` of an armed eye with new ``GAZE0`` and ``BAND``
+       values written before it. Every frame is still checked against the
+       model, and ``FLAGS`` must show the expected flag each time.
+   * - ``stress``
+     - 1
+     - The line-buffer arbiter at rate steps, in three tile rows. The top two
+       are at full rate with quarter-rate columns beside the strip edges, so
+       that the full columns start the third row at coarse row 128, and the
+       third is at quarter rate with one half-rate column. Input rows 67 to
+       79 arrive strip by strip, and phase 0 has outer taps, so that
+       full-rate lines read rows ``c - 1`` and ``c + 2``.
+   * - ``rates``
+     - 38
+     - Three frames (left, right, left), one tile row each, with a random
+       rate in every tile and bands of 32 pixels (``band_shift`` 5) on every
+       inner tile edge. Each input row comes strip by strip, so that each
+       slice writes without a break and its decimator queue fills. The
+       second left frame's map is written and armed once the first left
+       frame's input has ended, while the right frame is still arriving.
+
+``make unit`` runs the unit tests. The line-buffer arbiter, the hardest unit,
+came first with a stress test of random rates per tile column, run with the
+slice's input buffer, banks and decimator against a model of every bank
+write and tap read. The slice's back end is tested against the output pixel
+arithmetic, and each half of the top on its own. The input half's test also
+checks the credit counters, which the top-level bench sees only through the
+ports: each counter must read 8 once the input side is idle, after power
+cycles that cut a frame's set-up short and at the end of the test. The
+sequencer's test fails a configuration replay that comes before the clamps
+open and the credits are reloaded.
+
+Our own scripts cover the rest:
+
+- the write-latency script, to the second word's write, on ``u_slice_0`` and
+  ``u_slice_3``, for an ordinary beat and a start-of-frame beat in an idle
+  pipe,
+- the power-off simulation, four-state on the final netlist with VDD_SW off,
+  in which no top flop or output may be unknown and a short frame must be
+  correct after power-up,
+- the four-state runs of the bench above, in which no control output may be
+  unknown after reset,
+- a scan shift simulation through every chain, which also checks that
+  ``rail_off_req`` stays 0,
+- flat timing across the hierarchy,
+- the floorplan check (utilisation, channel widths, keep-outs, pin sides,
+  macro orientation, chains, routing layers and SLVT share),
+- the IR sum of both levels on each rail.
+
+Sign-off runs at both levels, and CI runs the early checks and the flow
+through detailed routing at every level.
 
 Mutants the ports do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -967,25 +1061,6 @@ for cycle.
    * - control 93, bit 2 of ``east_slot`` in slice 3 held at 1
      - Slice 3 receives no east halo beats, because the frame's east edge is
        never joined, so its east halo store is never written or read.
-
-Our own scripts cover the rest:
-
-- the write-latency script, to the second word's write, on ``u_slice_0`` and
-  ``u_slice_3``, for an ordinary beat and a start-of-frame beat in an idle
-  pipe,
-- the power-off simulation, four-state on the final netlist with VDD_SW off,
-  in which no top flop or output may be unknown and a short frame must be
-  correct after power-up,
-- a four-state simulation in which no control output is unknown after reset,
-- a scan shift simulation through every chain, which also checks that
-  ``rail_off_req`` stays 0,
-- flat timing across the hierarchy,
-- the floorplan check (utilisation, channel widths, keep-outs, pin sides,
-  macro orientation, chains, routing layers and SLVT share),
-- the IR sum of both levels on VDD_SW.
-
-Sign-off runs at both levels, and CI runs the early checks and the flow
-through detailed routing at every level.
 
 Measured
 --------
