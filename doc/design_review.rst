@@ -5,8 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and got only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets, and each finding below has the case
 that fails. The plan was then fixed, and each row gives the fix and the bench
-run or script that covers it. Runs that do not exist yet are named by their
-intent, as in the verification section of the Ankara-FRU plan.
+run, unit test, script or sign-off check that covers it. Bench runs are named
+as ``make bench`` runs them and are described in the Ankara-FRU plan
+(Verification).
 
 Severity is high where the image is wrong, data is lost or the unit hangs,
 medium where a requirement or a check is missed without that, and low where
@@ -50,9 +51,16 @@ First review
        released, clamps open, credit counters reloaded and top-side state
        flushed, configuration replayed under normal credits, then beats and
        line grants.
-     - power-cycle run with the full-credit assertion; ``make power-off``
-       on the final top netlist with the slice netlists, started from an
-       unknown slice state: the frame after power-up matches the model
+     - - ``power`` run: three power cycles, then a frame checked against
+         the model at 6,214 pixels per 1000 cycles or more
+       - unit test of the top's input half (``tests/unit/top_in``): every
+         credit counter at 8 when the input side is idle, also after power
+         cycles that cut a frame's set-up short
+       - the sequencer's unit test (``tests/unit/top_out``): no replay before
+         the clamps open and the credits are reloaded
+       - ``make power-off`` on the final top netlist with the slice netlists,
+         started from an unknown slice state: the frame after power-up
+         matches the model
    * - R3
      - Foveation switched off at output line 2000 with the fabric stopped
        never reached "frame end and every slice idle", so ``rail_off_req``
@@ -64,10 +72,11 @@ First review
        ``rail_good`` low in any powered state, aborts at once. The sequencer
        resets into the clamped state, and the interface gives the least time
        VDD_SW must stay in range after ``rail_good`` falls.
-     - drain time-out run and rail-loss run; ``make power-off``: the rail
-       falls mid-frame, the unit aborts at a line end and powers up again,
-       and none of the 5,370 known top flops becomes unknown while the
-       slice outputs are
+     - - ``abort`` run: a drain time-out with the fabric stopped, and
+         ``rail_good`` falling twice while running
+       - ``make power-off``: the rail falls mid-frame, the unit aborts at a
+         line end and powers up again, and none of the 5,370 known top flops
+         becomes unknown while the slice outputs are
    * - R4
      - After an odd number of accesses the request toggle is 1. A
        ``rst_core_n`` alone cleared only the core's toggles, so a write made
@@ -77,8 +86,10 @@ First review
      - Either reset clears both ends of the handshake, ``reg_ack`` stays low
        until both domains are out of reset, and the interface says what
        becomes of an access that meets a reset.
-     - reset runs after odd and even access counts, with an access during
-       and right after the reset and a read-back
+     - ``resets`` run: 96 episodes of an access meeting each kind of reset,
+       after odd and even access counts, with a second access during the
+       reset or in the first cycle after it, and ``MAP_PTR`` read back to
+       count the accesses performed
    * - R5
      - ``rst_core_n`` falls just after an edge with ``fab_tvalid`` high. The
        port logic resets synchronously, so ``fab_tready`` is still 1 at the
@@ -86,8 +97,11 @@ First review
      - medium
      - ``fab_tready`` and ``reg_ack`` are gated by the asynchronously
        asserted resets.
-     - reset runs asserting each reset in every cycle of a transfer, with a
-       protocol checker
+     - ``resets`` run, with each reset at a random point of a clock cycle
+       while the fabric streams and at eight points across a register
+       access. The bench's port checker fails any transfer 440 ps or more
+       after ``rst_core_n`` falls and any ``reg_ack`` 2.75 ns or more after
+       either reset falls.
    * - R6
      - A slice drains half a beat a clock with 8 credits over a loop of
        about 7 cycles. In raster order a full-rate row is four runs of 128
@@ -96,8 +110,10 @@ First review
      - medium
      - The interface asks for the strips in rotation with at most 8
        consecutive beats to one strip. Other orders work at lower rate.
-     - workload run with runs of 8 (``pixels_per_kcycle`` at least 6,214),
-       raster-order run for data
+     - - ``workload`` run with runs of 8 (``FIGURE pixels_per_kcycle`` at
+         least 6,214)
+       - raster order, data only, in the ``edges`` run (right frame), and
+         strip by strip in the ``rates`` and ``stress`` runs
    * - R7
      - A half-rate tile at the east edge of strip 0. Output x = 1023 maps to
        coarse 511.25, so its taps are 510 to 513, and 512 and 513 belong to
@@ -108,7 +124,9 @@ First review
        neighbouring slice as halo beats in the same cycle, the slice keeps
        the halo pixels of its held rows, and the reference model works on
        the whole frame.
-     - strip-edge ramps at half and quarter rate, with and without bands
+     - ``edges`` run: half- and quarter-rate ramps across x = 1024, 2048 and
+       3072, joined and not, with and without bands, against the whole-frame
+       model
    * - R8
      - 740.7 - 330 - 22 ps less 5% OCV leaves about 295 ps of clock latency
        for the ``disp_*`` registers if the budget counted from the clock
@@ -153,8 +171,10 @@ A second round of the same review found five more cases.
        height, band settings and coefficients, and the first descriptors go
        out only for an armed eye. The host writes map and gaze before
        ``START``.
-     - register runs that write the other eye's map and gaze during a frame
-       and then ``START`` it, against the model
+     - - ``foveated`` run: the left eye's map and gaze written and
+         ``START`` given while the right frame arrives, against the model
+       - ``rates`` run: the next left map written once the previous left
+         frame's input has ended
    * - S2
      - After an abort, fabric beats were refused until a start of frame. The
        fabric still held the rest of the aborted frame and could not present
@@ -164,8 +184,9 @@ A second round of the same review found five more cases.
      - After an abort or a core reset, beats are accepted and discarded
        (``FLAGS.stray_beat``) until a start-of-frame beat comes, and that
        beat waits for the power-up and its arm.
-     - rail-loss run with the fabric sending the rest of the frame, then the
-       next frame, and reset runs in mid-frame
+     - ``abort`` run (after each abort the fabric goes on with beats of the
+       aborted frame, then sends the next frame) and ``resets`` run (the
+       same after a core reset in mid-frame)
    * - S3
      - A full-rate tile next to a half-rate one. The taps of its last columns
        would reach coarse pixels on another grid, and nothing said what they
@@ -175,7 +196,8 @@ A second round of the same review found five more cases.
        and repeat the tile's own edge pixel elsewhere. The descriptor carries
        the four joins of each tile and the north and south joins of the halo
        tiles.
-     - random-rate runs and strip-edge ramps against the whole-frame model
+     - ``foveated``, ``rates`` and ``stress`` runs (random and mixed rates)
+       and the ``edges`` run, against the whole-frame model
    * - S4
      - Every input row was to end with ``fab_tlast``. At full rate the last
        three input rows of a frame carry no coarse row, and in a quarter-rate
@@ -185,8 +207,10 @@ A second round of the same review found five more cases.
      - An empty input row sends nothing. The receiver counts each strip's
        beats of each row from the map, and ``fab_tlast`` is only checked
        against that count.
-     - random-rate runs with quarter-rate frames, error runs with mismatched
-       ``fab_tlast``
+     - - ``rates``, ``stress`` and ``edges`` runs: quarter- and half-rate
+         tile rows with empty input rows
+       - ``errors`` run: a misplaced ``fab_tlast`` and an extra beat for a
+         strip that has all its beats
    * - S5
      - ``fov_enable`` cleared and set again within a few cycles. The
        sequencer raised and dropped ``rail_off_req`` before the PMIC acted,
@@ -195,7 +219,11 @@ A second round of the same review found five more cases.
      - high
      - After ``rail_off_req`` rises it stays high until synchronised
        ``rail_good`` has been seen low, and only then may a power-up start.
-     - quick off-on run with a rail model that falls and rises with a delay
+     - ``power`` run, with a rail model that follows ``rail_off_req`` after
+       a delay: an off-on request while the rail is still falling, and
+       ``fov_enable`` cleared in the fall wait, the rise wait and while
+       starting. The port checker fails ``rail_off_req`` falling while
+       ``rail_good`` is still high.
 
 Plan cases
 ----------
@@ -229,8 +257,8 @@ working the same kind of cases through the fixed plan and interface.
        is idle, and the write counters start again from row 0 then. The
        descriptor and configuration slots let the next frame's settings
        wait there.
-     - workload run (both eyes back to back, data checked), power-cycle run
-       (frames back to back after each power-up)
+     - ``workload`` run (both eyes back to back, every beat checked),
+       ``rates`` run (three frames back to back)
    * - P2
      - Scan shift with ``test_mode`` at 1. The sequencer's flops are on the
        chains, so ``rail_off_req`` follows the shifted data, the PMIC
@@ -239,8 +267,9 @@ working the same kind of cases through the fixed plan and interface.
      - medium
      - ``test_mode`` holds ``rail_off_req`` at 0 (a gate after the
        sequencer's register).
-     - planned: the scan shift simulation, which is to check that
-       ``rail_off_req`` stays 0; no bench run covers it yet
+     - ``make scan-shift``: ``rail_off_req`` stays 0 in every cycle of the
+       shift through the top's chains (16,483 cycles on run r26's
+       netlists)
    * - P3
      - The R5 gating puts ``rst_core_n`` on a path to ``fab_tready`` of
        about 740 um, from the west edge to the middle of the north edge.
@@ -252,7 +281,8 @@ working the same kind of cases through the fixed plan and interface.
        so a reset blocks every edge that comes one period or more after it
        falls. At the first placement it missed by 130 ps from the west edge,
        so ``rst_core_n`` now sits beside the fabric port (run r04: +242 ps).
-     - sign-off slack and constraint checks at the top, reset runs
+     - sign-off slack and constraint checks at the top, and the ``resets``
+       run with the port checker at 440 ps
    * - P4
      - The specification budgets the fabric port as an input and the display
        port as an output only. ``fab_tready`` then has no output delay and
@@ -268,10 +298,17 @@ working the same kind of cases through the fixed plan and interface.
        needs ``fab_tready`` to follow ``fab_tuser[2]`` in the same cycle, a
        pin-to-pin path of 740.7 - 300 - 300 - 22 = 118.7 ps.
      - medium
-     - ``fab_tready`` comes from a register. After a normal frame end it is
-       held low until the next frame is ready, so the start of frame waits
-       outside. After an abort or a reset, a start of frame that can't go on
-       yet is accepted and held in the port register, and ``fab_tready``
-       stays low after it.
-     - rail-loss and reset runs followed by a frame, with the protocol
-       checker, and the write-latency script (start of frame, idle pipe)
+     - ``fab_tready`` comes from a register and says only that the port's
+       two-entry buffer has room. A start-of-frame beat whose frame can't
+       start yet is accepted and waits at the head of the buffer, one more
+       beat may follow it, and ``fab_tready`` then stays low until the frame
+       is admitted. Beats without the start flag that come while no frame's
+       input is in progress are accepted and discarded.
+     - - ``workload`` run: the right frame's start-of-frame beat, right
+         behind the left frame's last beat, waits in the buffer for the
+         frame's set-up
+       - ``abort`` and ``resets`` runs: stray beats after an abort or a core
+         reset, then the next frame, with the port checker
+       - unit test of the top's input half: a start beat held in the buffer
+         while the slices are off
+       - write-latency script: a start of frame into an idle pipe
