@@ -430,8 +430,8 @@ Power-up. With ``fov_enable`` set in state 0, the unit goes to state 1 and
 waits until synchronised ``rail_good`` is low, so that a rail that is still
 falling after an earlier ``rail_off_req`` is never taken as on. It then drops
 ``rail_off_req`` (state 2), waits for synchronised ``rail_good`` high, and
-starts the slices (state 3, about 40 cycles). A frame is admitted in state 4
-only.
+starts the slices (state 3, 27 ``clk_core`` cycles). A frame is admitted in
+state 4 only.
 
 Power-down. With ``fov_enable`` cleared in state 4 or 3, the unit drains (state
 5) until no frame is in progress, then clamps the slices, resets them, stops
