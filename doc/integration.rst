@@ -203,7 +203,7 @@ step       the host                               the block
 power-up   sets ``fov_enable`` and waits for      waits for ``rail_good`` low,
            state 4 (on)                           drops ``rail_off_req``, waits for
                                                   ``rail_good``, starts the slices
-                                                  in about 40 cycles, replays their
+                                                  in 27 cycles, replays their
                                                   configuration
 frames     writes maps and settings, ``START``    admits frames only in state 4
            for each eye

@@ -225,7 +225,7 @@ effect at the next ``START`` of either eye.
 Once the next frame's eye is armed and the previous frame's input has ended
 (its last input beat accepted), the unit reads the first map rows of that eye
 and sends the frame's configuration and first descriptors to the slices. This
-takes about 20 cycles. Until they have been sent, the frame's start-of-frame
+takes about 25 cycles. Until they have been sent, the frame's start-of-frame
 beat is not admitted. The port has a two-entry buffer, so it may take the
 start-of-frame beat and the beat after it, and then holds ``fab_tready`` low
 until the frame is admitted. A host that writes ``START`` early never
