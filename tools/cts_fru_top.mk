@@ -11,5 +11,5 @@
 # (tree trial X4 against X0, slow corner, estimated wires).
 CTS_ARGS_fru_top = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 250 -apply_ndr full -max_skew 50 \
+  -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 250 -apply_ndr full -max_skew 30 \
   -no_insertion_delay
