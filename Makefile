@@ -144,7 +144,7 @@ $(eval $(call level_rules,fru_top))
 # slice needs none. The ECO's own estimate read 16 ps better than the final extraction in
 # run r30, so setup aims at 25 ps.
 ECO_SETUP_MARGIN = 25
-ECO_HOLD_MARGIN = 8
+ECO_HOLD_MARGIN = 22
 # Register clock pins at the slow corner; 65 ps there is about 55 ps at the typical corner,
 # where sign-off allows 60 (run r26 had one pin at 63)
 ECO_CLOCK_SLEW = 65
