@@ -342,7 +342,7 @@ then shown by a run.
        VDD_SW is one net. On the floorplan the drop solver reads VDD_SW 1.10%
        (1.69% before), and the deck's rules for M7 to M9 find only the via
        rule that stock blocks break too.
-     - run r28's floorplan (runs/r28_r30_closure.rst), sign-off drc on run
+     - run r28's floorplan (runs/r28_r31_closure.rst), sign-off drc on run
        r30
    * - C2
      - Bumps B09 (VSS) and C09 (VDD) sit over the 12 um channel between

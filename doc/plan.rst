@@ -724,28 +724,31 @@ each path class, on the final databases (the layout tool's timer on the
 flow's extraction; sign-off's figures are in runs/):
 
 =================================  ===============  ===============  =================
-group or path class                r26              r29              r30
+group or path class                r26              r29              r31
 =================================  ===============  ===============  =================
-fabric port registers              980 to 1,023     978 to 1,019     712 to 731
-display port registers             975 to 1,013     945 to 989       720 to 741
-transport registers                986 to 1,023     978 to 1,021     711 to 733
-return registers                   972 to 1,021     950 to 1,016     695 to 761
-slice clock pins                   670 to 677       703 to 717       747 to 764
+fabric port registers              980 to 1,023     978 to 1,019     656 to 692
+display port registers             975 to 1,013     945 to 989       675 to 707
+transport registers                986 to 1,023     978 to 1,021     651 to 686
+return registers                   972 to 1,021     950 to 1,016     636 to 722
+slice clock pins                   670 to 677       703 to 717       673 to 711
 inferred clock gates               782 to 969       796 to 957       none
-fabric inputs, setup               -23.8            -73.3            +9.7
-``disp_ready``, setup              -16.2            -59.4            +9.6
-display outputs, setup             +22.3            +12.8            +38.3
-into the slices, setup             -16.2            -53.8            +28.2
-out of the slices, setup           +319.8           +218.7           +68.1
-all paths, hold (fast corner)      +1.5             +10.7            +5.6
+fabric inputs, setup               -23.8            -73.3            +40.5
+``disp_ready``, setup              -16.2            -59.4            +39.8
+display outputs, setup             +22.3            +12.8            +43.5
+into the slices, setup             -16.2            -53.8            +28.5
+out of the slices, setup           +319.8           +218.7           +107.9
+all paths, hold (fast corner)      +1.5             +10.7            +11.3
 =================================  ===============  ===============  =================
 
-Insertion is in picoseconds, the mean arrival of each group's clock pins at
-the slow corner with the late derate; slack is in picoseconds in func. Run r26
-is the builder's stock tree balanced to the slice registers, with inferred
-gates; r29 added the trunk rule and figures and took the fabric entries' gates
-out, and put the slices 60 ps later by two buffers after each slice gate;
-r30 is the structure above (runs/r28_r30_closure.rst). Hand-built trunks
+Insertion is in picoseconds, the range of each group's clock pins at the slow
+corner with the late derate; slack is in picoseconds in func. Run r26 is the
+builder's stock tree balanced to the slice registers, with inferred gates;
+r29 added the trunk rule and figures and took the fabric entries' gates out,
+and put the slices 60 ps later by two buffers after each slice gate; r30 is
+the structure above with a 50 ps skew bound, and r31, the final layout, with
+a 30 ps bound, since at 50 ps the display registers came out 20 ps after the
+port registers' mean and missed hold from ``disp_ready`` at the fast corner
+(runs/r28_r31_closure.rst). Hand-built trunks
 (``make trunk-trial``, run r18) came out later than the builder's tree in
 every form that was tried, since the builder then still balanced the top to
 the slice registers.

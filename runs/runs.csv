@@ -24,6 +24,7 @@ r24,fru_top,global route,,,-171.0,,,,,,,,as r23 with the enable registers locked
 r25,fru_top,route,,,-41.4,,,,,,,,as r23 with the enable registers two fifths of the way to the sequencer: slice 2 enable -96 ps at global route; ECO estimate; stopped
 r26,fru_top,route,34a9df0,3b1d0d0,-28.0,-865.8,3.2,,0,,44709,28.1,enable copies beside the gates; sign-off figures after the ECO's clock step; whole sign-off FAIL on M9 width (DRC) and the slice's stale report (levels); see r23_r27_closure.rst
 r27,fru_top,route,,,-72.3,-9236.1,7.6,,0,,,,head reset in its source multiplexer and fabric entries ungated; ECO estimate; stopped and taken back
-r28,fru_top,route,34a9df0,ee5d333,-126.1,-20573.2,-24.7,,0,,,,new grid alone (M8 and M9 2 um every 6 um over the slices); same placement as r26, routed 100 ps worse on the transport hop into slice 3; see r28_r30_closure.rst
+r28,fru_top,route,34a9df0,ee5d333,-126.1,-20573.2,-24.7,,0,,,,new grid alone (M8 and M9 2 um every 6 um over the slices); same placement as r26, routed 100 ps worse on the transport hop into slice 3; see r28_r31_closure.rst
 r29,fru_top,route,34a9df0,,-73.3,,10.7,,0,,,,trunk figures and rule, fabric entries without gates, slices 60 ps later; a first try with transport regions broke the tree and was stopped; uncommitted, taken back
 r30,fru_top,route,34a9df0,b36e7d3,9.6,0.0,5.6,,0,156621,,,no inferred gates, tree balanced to the slice pins, trunk rule; ECO aims at 25 ps; own timing of the final extraction
+r31,fru_top,route,34a9df0,ea51358,35.6,0.0,4.4,,0,,,20.4,r30 with the tree's skew bound at 30 ps and the ECO's hold aim at 22 ps; the final layout; slack from the sign-off command's timing (func and slice_off)

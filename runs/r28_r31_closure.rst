@@ -1,4 +1,4 @@
-r28 to r30: the top's grid, its clock structure and the transport's hop
+r28 to r31: the top's grid, its clock structure and the transport's hop
 =====================================================================
 
 These runs follow run r26, whose whole sign-off failed DRC on 144 markers of
@@ -140,3 +140,56 @@ hold                 +1.5    +10.7   +5.6
 The top's registers take their clock at 695 to 761 ps at the slow corner,
 against 972 to 1,023 ps in r26, and the tree has 13.6 mm of wire instead of
 22 to 28. The ECO's clock step undid its round on ``clk_core`` as in r26.
+
+r31: skew bound 30 ps, ECO hold aim 22 ps (the final layout)
+-------------------------------------------------------------
+
+A partial sign-off of r30 (``--only slack,clocks,electrical``, stopped once
+its timing reports were written) met setup by 5.4 ps at the slow corner and
+missed hold at the fast corner by 12.0 ps on five paths from ``disp_ready``
+into the display queue:
+
+::
+
+    Startpoint: disp_ready (input port clocked by clk_core)
+    Endpoint: u_disp_tx.store_count[1]$_SDFF_PP0_
+    0.0000    0.4508 ^ input external delay        (reference u_merge.data_edge[2][43]/CLK)
+    0.0034    0.5444 ^ u_disp_tx.store_count[1]$_SDFF_PP0_/CLK
+                                       -0.0120   slack (VIOLATED)
+
+The display registers took their clock about 20 ps after the mean of the port
+registers, which the builder's 50 ps bound allowed, and the port's minimum
+input delay of 0 leaves hold nothing else. r31 bounds the skew at 30 ps
+(commit d75b7e7) and rebuilds from the tree; its ECO first aimed hold at 8 ps,
+then at 22 ps on the same routed database (commit ea51358), which changed
+little on these paths, since the ECO's own figures already read them above
+22 ps:
+
+::
+
+    [INFO CTS-0901]  Latency 652.4 - 690.0 ps, skew 37.5 ps, largest slew at a register 44.9 ps, wire 14154 um
+    [INFO RCX-0910] Routed: setup slack -18.930, total -315.690, hold slack 8.036, pins at or over limits 0.
+    [INFO RCX-0911] Round 3 kept: setup slack 25.370, total 0.000, hold slack 22.039, pins at or over limits 0.
+
+A partial sign-off of r31 (``--only slack``) then read, in func and slice_off:
+
+=========  ========  =========
+corner     setup     hold
+=========  ========  =========
+SS         +35.6 ps  +39.6 ps
+FF         +181.4    +4.4 ps
+=========  ========  =========
+
+===================  ======  ======  ======
+path class           r26     r30     r31
+===================  ======  ======  ======
+fabric inputs        -23.8   +9.7    +40.5
+``disp_ready``       -16.2   +9.6    +39.8
+display outputs      +22.3   +38.3   +43.5
+into the slices      -16.2   +28.2   +28.5
+out of the slices    +319.8  +68.1   +107.9
+hold                 +1.5    +5.6    +11.3
+===================  ======  ======  ======
+
+The top's registers take their clock at 636 to 736 ps at the slow corner.
+The whole sign-off of r31 is in runs/signoff.csv and the README.
