@@ -277,11 +277,14 @@ trunk-trial: $(fru_top_PLACED_DEF)
 
 # Sign-off command: functional checks, and the early checks on each placed level
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+SIGNOFF_FUNCTION_LEVELS = signoff-function-fru_slice signoff-function-fru_top
 
 .PHONY: signoff-function signoff-early check-slack
-signoff-function:
-	signoff run signoff/fru_slice.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function_fru_slice
-	signoff run signoff/fru_top.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function_fru_top
+.PHONY: $(SIGNOFF_FUNCTION_LEVELS)
+signoff-function: $(SIGNOFF_FUNCTION_LEVELS)
+
+$(SIGNOFF_FUNCTION_LEVELS): signoff-function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function_$*
 
 signoff-early: $(fru_slice_PLACED_DEF) $(fru_top_PLACED_DEF)
 	signoff run signoff/fru_slice.toml --early $(fru_slice_PLACED_DEF) --out build/signoff/early_fru_slice
@@ -313,13 +316,20 @@ signoff: handoff
 	  $(MAKE) $$step || { echo "FAILED $$step"; status=1; }; done; exit $$status
 
 # Continuous integration: everything above at full size, the flow through detailed routing
-# and GDS, without the sign-off command's whole runs
-.PHONY: ci
+# and GDS, without the sign-off command's whole runs. .ci/run runs the steps side by side
+# on CI_THREADS threads (every CPU by default), each in its own log under build/ci.
+.PHONY: ci ci-steps gatesim-models
 CI_STEPS = unit selftest latency bench-four-state signoff-function flow equiv-slice equiv-top \
   check-slack check-floorplan check-floorplan-bad check-targets check-targets-bad scan-shift \
   scan-shift-bad signoff-early
 ci:
-	set -e; for step in $(CI_STEPS); do $(MAKE) $$step; done
+	bash .ci/run
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# The scan steps share the cell models, which are built once before either starts
+gatesim-models: $(GATESIM_CELLS) $(GATESIM_RAMS)
 
 # Own checks of the targets and flat timing
 include scripts/checks/checks.mk
