@@ -36,7 +36,7 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-set handoff::written [file rootname $handoff::target].written.sdc
+set handoff::written $::env(HANDOFF_SCRATCH)
 write_sdc -digits 4 $handoff::written
 
 # Early and late arrival of the rising clock edge at a reference register
