@@ -172,9 +172,7 @@ $(fru_slice_VIEWS) &: build/fru_slice/stamps/views.digest
 	    VIEWS_DIR=$(CURDIR)/build/fru_slice RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
-# Stages
-# Hand-off views of each level: GDS, LEF, Liberty for each corner, netlist, parasitics and
-# constraints. The top's own views come from the same script as the slice's.
+# The top's own views, from the same script as the slice's
 build/fru_top/stamps/views.digest: build/fru_top/final.def FORCE
 	$(call digest,build/fru_top/final.def build/fru_top/final.spef constraints/fru_top.sdc flow/write_views.tcl)
 
@@ -186,16 +184,6 @@ $(fru_top_VIEWS) &: build/fru_top/stamps/views.digest
 	    VIEW_DB=$(CURDIR)/build/fru_top/final.odb VIEW_SPEF=$(CURDIR)/build/fru_top/final.spef \
 	    VIEWS_DIR=$(CURDIR)/build/fru_top RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-
-.PHONY: handoff
-handoff: $(fru_slice_VIEWS) $(fru_top_VIEWS)
-	set -e; for level in fru_slice fru_top; do \
-	  mkdir -p build/handoff/$$level; \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/$$level.lef \
-	    build/$$level/$${level}_*.lib constraints/$$level.sdc build/handoff/$$level/; \
-	done
-	cp power/*.upf power/bumps.csv build/handoff/fru_top/
-	ls -l build/handoff/*
 
 # Stages
 .PHONY: synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top \
@@ -315,8 +303,8 @@ signoff-top: route-top views-slice
 own-checks: route-slice route-top
 	status=0; for step in $(OWN_CHECKS); do $(MAKE) $$step || { echo "FAILED $$step"; status=1; }; done; exit $$status
 
-signoff: handoff
-	status=0; for step in signoff-slice signoff-top own-checks; do \
+signoff:
+	status=0; for step in signoff-slice signoff-top own-checks handoff handoff-bad; do \
 	  $(MAKE) $$step || { echo "FAILED $$step"; status=1; }; done; exit $$status
 
 # Continuous integration: everything above at full size, the flow through detailed routing
@@ -337,3 +325,6 @@ gatesim-models: $(GATESIM_CELLS) $(GATESIM_RAMS)
 
 # Own checks of the targets and flat timing
 include scripts/checks/checks.mk
+
+# Hand-off views
+include handoff.mk
