@@ -403,35 +403,63 @@ levels (at the top +6.37 ns at SS and +3.2 ps at FF in run r26).
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels from their final layouts,
-the top from run r26 and the slice from run r17. The chip team places the
-top alone, and the slice's netlist, SPEF and GDS complete the top's where a
-flat view is needed.
+``make handoff`` gathers the views of both levels from their final layouts into
+``build/handoff/fru_slice`` and ``build/handoff/fru_top``. Nothing there is
+edited by hand or committed. ``build/handoff/manifest.csv`` lists every file
+with its size, SHA-256, origin, the run that made it and the commit (and
+whether the tree had changes). The target fails when a file is missing, when
+a copy differs from its origin, when a file or its origin is older than its
+level's final database, when the sign-off run whose drop maps are handed off
+read another DEF than the final one, and when a map's worst drop is not that
+run's figure times 1.25. ``make handoff-bad`` spoils one input of each check
+and passes only if every check fails.
 
-=============  ===============================================  ===============================
-view           contents                                         corners and modes
-=============  ===============================================  ===============================
-GDS            the top with the slice's GDS merged in, and      none
-               the slice alone
-abstract LEF   outline, pins and obstructions of each level     none
-Liberty        timing model of each level, with its clock       SS 0.63 V 100 C, TT 0.70 V
-               insertion and without port drivers               25 C, FF 0.77 V 0 C
-netlist        the final netlist of each level, the top with    none
-               the slice as a block
-SPEF           one extraction of each final layout, used at     all three (the kit has one RC
-               all three corners                                set)
-SDC            one file per mode with every figure written      top: ``func``, ``slice_off``,
-               out                                              ``shift``; slice: ``func``,
-                                                                ``shift``
-UPF            both domains of the top, and the slice's own     ``slices_on``, ``slices_off``
-               single domain
-bump view      every bump site with its net, position, layer    none
-               and region, and its picture
-pin views      each signal pin with its edge, layer and         none
-               position, for both levels
-IR maps        drop of VDD, VDD_SW and VSS at the top and of    workload power, typical corner
-               VDD and VSS in the slice
-=============  ===============================================  ===============================
+In the table, LEVEL is ``fru_slice`` or ``fru_top``, MODE is ``func`` or
+``shift`` for the slice and ``func``, ``slice_off`` or ``shift`` for the top,
+and CORNER is ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF).
+
+===============================  ============================================  =======  ============================================
+file                             what                                          corner   made by
+===============================  ============================================  =======  ============================================
+``LEVEL.gds``                    layout; the top's holds the four slices       --       the flow's final stage
+``LEVEL.lef``                    abstract: outline, pins, obstructions         --       ``flow/write_views.tcl``
+``LEVEL_CORNER.lib``             timing model, without port drivers            each     ``flow/write_views.tcl``, a session a corner
+``LEVEL.v``                      final netlist                                 --       the flow's final stage
+``LEVEL.spef``                   extraction                                    all      the flow's final stage
+``LEVEL_MODE_CORNER.sdc``        constraints of one mode, port delays as       each     ``scripts/handoff/write_sdc.tcl``
+                                 plain numbers
+``LEVEL.upf``                    power intent (the top's holds both domains)   --       copy of ``power/LEVEL.upf``
+``LEVEL_pins.csv``, ``.png``     every signal and supply pin with direction,   --       ``scripts/handoff/pin_view.py``
+                                 layer, edge and position
+``LEVEL_ir_NET.csv``, ``.png``   static drop at 1.25 times the workload power  typical  ``scripts/ir_map.py`` on sign-off's voltages
+``bumps.csv``, ``.png`` (top)    bump view                                     --       ``power/bumps.py`` on the final DEFs
+``fru_top_func_slow_check.txt``  the top's func SDC read alone into OpenSTA,   slow     ``scripts/handoff/check_sdc.py``
+                                 against its constraints
+``manifest.csv``                 every file with its digest, origin and run    --       ``scripts/handoff/manifest.py``
+===============================  ============================================  =======  ============================================
+
+ASAP7 has one RC rule set, so each level has one extraction, which serves
+all three corners. The maps cover VDD and VSS of the slice (its VDD is VDD_SW
+at the top) and VDD_SW, VDD and VSS of the top.
+
+Each SDC reads alone in any timer: the mode is fixed, nothing is sourced, and
+the clocks are propagated. Sign-off times the ports against the clock's mean
+arrival at the level's registers, by a reference register. The hand-off SDC
+writes each delay as a number from the clock edge at the clock port: the
+budget plus (inputs) or minus (outputs) that register's late arrival for
+``-max`` and its early arrival for ``-min``, at the file's own corner. Its
+head names the register and both arrivals. A ``set_max_delay`` that reaches
+an output is repeated for that output, less the late arrival, because the
+bound takes the output's delay as written. For example, in run r30's ``func``
+file at the slow corner the top's reference register for ``clk_core`` arrives
+at 591.0 ps early and 672.4 ps late, so ``fab_tdata`` gets 972.4 ps for
+``-max`` (300 ps plus 672.4 ps) and 591.0 ps for ``-min``, and ``disp_data``
+gets -342.4 ps for ``-max`` (330 ps less 672.4 ps).
+
+The top's VDD_SW and VSS maps are the sign-off command's reading, with each
+slice's current at the middle of its M6 pin straps (Power intent and bumps,
+IR drop). The top's drop with each slice's current at its supply pins comes
+from ``make ir-slices``.
 
 What was not checked
 --------------------

@@ -49,7 +49,7 @@ Setup at the slow corner, one register clock pin's slew and the command's IR
 figures on VDD_SW and VSS are open, each listed with its figure and cause in
 `signoff/pending`. The records are in `runs/`: the closure of run r26 in
 `runs/r23_r27_closure.rst`, the layout runs after it in
-`runs/r28_r30_closure.rst`, and the RTL freeze with the changes since in
+`runs/r28_r31_closure.rst`, and the RTL freeze with the changes since in
 `runs/rtl_freeze.rst`. The top's own IR check, which stands in for the
 command's VDD_SW and VSS figures, is described in `power/README.rst`.
 
@@ -58,13 +58,18 @@ command's VDD_SW and VSS figures, is described in `power/README.rst`.
 | command | what it does |
 |---|---|
 | `make flow` | both levels from RTL to GDS in `build/`: synthesis, floorplan, placement, clock tree, routing, the top's ECO, fill |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make handoff` | the hand-off views of both levels from the final layouts and sign-off runs: GDS, LEF, Liberty at three corners, netlist, SPEF, the SDC of each mode and corner with port delays as numbers, UPF, bump and pin views, drop maps at 1.25 times the power, and a manifest; `make handoff-bad` shows each of its checks failing on a spoiled input |
 | `make unit` | the unit tests |
 | `make bench` | every run of the top-level testbench in two states; `bash tb/run.sh RUN SEED` runs one |
 | `make bench-four-state` | the same runs in four states |
 | `make latency` | the fabric-to-line-buffer write latency |
-| `bash .ci/run` | CI: the steps listed as `CI_STEPS` in the `Makefile`, the flow through GDS at both levels included, and a count of the steps passed |
-| `make signoff` | both levels to GDS, the hand-off views, the sign-off command on the slice and then the top, and the project's own checks, each of which must also fail on a spoiled input |
+| `bash .ci/run` | CI: the steps listed as `CI_STEPS` in the `Makefile` side by side on `CI_THREADS` threads (every CPU by default), the flow through GDS at both levels included, each step's log in `build/ci/`, and a count of the steps passed |
+| `make signoff` | both levels to GDS, the sign-off command on the slice and then the top, the project's own checks (each of which must also fail on a spoiled input), then the hand-off views |
+
+CI took 52.5 minutes on a clean clone pinned to 7 of the 15 threads of a busy
+machine, where the steps one after another took about 66 minutes. On the whole
+machine the schedule's model, built on those step times, puts it at about 30
+minutes; no run has measured that yet.
 
 The runs of the testbench, the unit tests and the own checks are described in
 the Verification section of the plan (`doc/plan.rst`).
