@@ -343,7 +343,7 @@ then shown by a run.
        (1.69% before), and the deck's rules for M7 to M9 find only the via
        rule that stock blocks break too.
      - run r28's floorplan (runs/r28_r31_closure.rst), sign-off drc on run
-       r30
+       r31
    * - C2
      - Bumps B09 (VSS) and C09 (VDD) sit over the 12 um channel between
        ``u_slice_0`` and ``u_slice_1`` and were labelled band bumps, so C09
@@ -354,7 +354,7 @@ then shown by a run.
        VSS get equal counts over the slices, since a slice returns on VSS
        what it draws on VDD_SW.
      - ``power/bumps.csv`` (27 VDD, 21 VDD_SW, 48 VSS), sign-off ir on run
-       r30
+       r31
    * - C3
      - Top setup at the slow corner missed by 28 ps on ``fab_tvalid`` into
        the fabric entries' clock gates and ``disp_ready`` into the display
@@ -364,11 +364,13 @@ then shown by a run.
      - medium
      - The tree is balanced to the slice clock pins, the top infers no clock
        gates, and the trunk gets twice the width and spacing and spans
-       sized from the wire's RC (doc/plan.rst, Clock structure). The top's
-       registers take their clock at 695 to 761 ps instead of 972 to
-       1,023 ps; setup +9.6 ps and hold +5.6 ps in run r30 (the layout
-       tool's timer).
-     - runs r28 to r30, the tree trials, sign-off slack on run r30
+       sized from the wire's RC, with skew bound at 30 ps (doc/plan.rst,
+       Clock structure). The top's registers take their clock at 636 to
+       736 ps instead of 972 to 1,023 ps; the sign-off command's timing of
+       run r31 meets setup by 35.6 ps and hold by 4.4 ps in func and
+       slice_off.
+     - runs r28 to r31 and the tree trials (runs/r28_r31_closure.rst),
+       sign-off slack on run r31
    * - C4
      - Flat timing missed by 16.3 ps from ``u_dist`` into ``u_slice_3``
        (run r26), 126 ps in run r28 on the same placement: a transport
@@ -380,14 +382,47 @@ then shown by a run.
        returns, with 320 ps to spare, lose. Holding the transport registers
        to regions of the band was tried first and broke the clock tree
        (run r29).
-     - ``make flat-timing`` on run r30: into the slices +28.2 ps setup,
-       +26.9 ps hold, every session met
+     - ``make flat-timing`` on run r31: into the slices +28.5 ps setup,
+       +26.4 ps hold at the fast corner, every session met
    * - C5
      - One register clock pin, ``u_regs.core_rdata[27]``, had 62.95 ps of
        slew at the typical corner (limit 60) at the end of a long wire from a
        leaf (run r26).
      - low
-     - The tree is built anew from the slice-pin balance, without the gates'
-       sub-trees, and its largest slew at a register is 44.9 ps at the slow
-       corner (run r30, the builder's figure).
-     - sign-off clocks on run r30
+     - Not closed. The new tree's own figure is 44.9 ps at the slow corner,
+       but the step after the tree hangs each SRAM clock pin on the nearest
+       leaf, and in run r31 a BUFx4 leaf with twelve registers and an SRAM's
+       pin gave 35 pins up to 86.7 ps at the typical corner. An own buffer
+       for each SRAM clock pin is the fix; it is not in the final layout.
+     - sign-off clocks on run r31 (open)
+   * - C6
+     - The sign-off command's IR figures at the slices (``tool:`` rows on
+       VDD_SW and VSS) had to be shown still true with the new grid.
+     - low
+     - In run r31's ``ir/VDD_SW.current.csv`` the four largest M6-to-M7
+       landings carry 5.1 to 5.8 mA, all at x = 820.3 um, the middle of
+       ``u_slice_2``: the command still takes each slice's current at its
+       strap middles, and reads 4.40% and 4.04%. ``make ir-slices``, with
+       each slice's current at its supply pins, reads 1.10% and 1.02%
+       against the top's 1.8%, and the IR sum of both levels at 1.25 times
+       the power 2.02% and 1.88% against 3%. The rows stay.
+     - sign-off ir and ``make ir-slices`` on run r31
+   * - C7
+     - Five mutants survived the top's mutant check (run r26): 4, 22, 23, 26
+       and control 93.
+     - low
+     - None changes what the ports show within the interface's rules, which
+       runs of all eleven bench runs on the command's own mutated netlist
+       confirmed; the reasons are in doc/plan.rst (Mutants the ports do not
+       show). The design and the bench's draw are unchanged.
+     - sign-off mutants (85% and 70% bars met)
+   * - C8
+     - CI took about 61 minutes on a clean clone, its steps one after
+       another.
+     - low
+     - ``.ci/run`` runs the steps side by side on ``CI_THREADS`` threads,
+       each on CPUs of its own, the checks of a level as soon as it is
+       placed or routed; no step was dropped. A clean clone at 7 threads of
+       a busy machine took 52.5 minutes (the serial run about 66 under the
+       same load).
+     - ``.ci/run`` with a failing step seen to fail; the CI of each landing

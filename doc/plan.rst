@@ -1028,11 +1028,12 @@ Mutants the ports do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's mutant check in the whole sign-off of run r26 caught 26 of 30
-mutants and 19 of 20 in control logic. The bench sees only the top's ports,
-and none of the five survivors changes anything there that the interface
+mutants and 19 of 20 in control logic, and so did the run on r31, whose
+control survivor was 110 instead of 93. The bench sees only the top's ports,
+and none of r26's five survivors changes anything there that the interface
 specifies. Each was run against the command's own mutated netlist in all
 eleven bench runs; for 22, 23, 26 and 93 the ports matched the design cycle
-for cycle.
+for cycle. Survivor 110 has not been given that treatment.
 
 .. list-table::
    :header-rows: 1
@@ -1064,6 +1065,11 @@ for cycle.
    * - control 93, bit 2 of ``east_slot`` in slice 3 held at 1
      - Slice 3 receives no east halo beats, because the frame's east edge is
        never joined, so its east halo store is never written or read.
+   * - control 110, ``!stage_valid && dec_empty`` held at 1 in slice 3's
+       ``writer_idle``
+     - Not analysed. An earlier run's survivor on the same expression (run
+       r22) was argued to change only when a drain may end early with
+       nothing in progress; no run or trace has shown that for this one.
 
 Measured
 --------

@@ -192,4 +192,66 @@ hold                 +1.5    +5.6    +11.3
 ===================  ======  ======  ======
 
 The top's registers take their clock at 636 to 736 ps at the slow corner.
-The whole sign-off of r31 is in runs/signoff.csv and the README.
+
+Whole sign-off of r31
+---------------------
+
+``signoff run signoff/fru_top.toml -j 10 --record`` from the checkout at
+commit ea51358, after the slice's whole run on the same RTL gave SIGNOFF PASS
+(28 checks, with the slice's power sources at the new landings):
+
+::
+
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: fab_tvalid
+    FAIL  slack        63 of 64 items passed
+            fail pending/setup/*: nothing fails under the pending row fru_top:slack:setup/*: remove the row
+    OPEN  ir           1 of 3 items passed
+            fail drop/VDD_SW: 4.404 % (at most 1.8), 30.8 mV at u_slice_0 (295.809, 109.477)
+            fail drop/VSS: 4.0353 % (at most 1.8), 28.2 mV at u_slice_1 (559.377, 109.093)
+    OPEN  clocks       21 of 24 items passed
+            fail slew/func/TT: 86.712 ps (at most 60), u_merge.low_part[1][26]$_DFFE_PP_/CLK; 35 of 6115 pins over
+    FAIL  drc          3 of 4 items passed
+            fail pending/rule/M9.W.5: nothing fails under the pending row fru_top:drc:rule/M9.W.5: remove the row
+    SIGNOFF FAIL fru_top (not signed off): 24 passed; failed: drc, slack, electrical; open: ir, clocks
+
+Setup (+35.6 ps at the slow corner), hold (+4.4 ps at the fast corner) and the
+deck's rules are met, so two of the three failures are the stale pending rows
+of r26's misses, now removed. Three misses are real:
+
+- ``fab_tvalid``'s input buffer was taken out by a repair after the tree, as
+  in run r22; the placement hook keeps only the buffers it inserts itself.
+- 35 register clock pins have up to 86.7 ps of slew at the typical corner. Its
+  leaf, ``clkbuf_leaf_44_clk_core``, a BUFx4, drives twelve registers and
+  the clock pin of ``u_outbuf.g_buffer[0]``, which the step after the tree
+  hangs on the nearest leaf (130 ps at the slow corner by the layout tool's
+  timer).
+- The command's IR at the slices stays a ``tool:`` row: the four largest
+  M6-to-M7 currents in its ``ir/VDD_SW.current.csv`` are all at the middle of
+  ``u_slice_2`` (x = 820.3 um):
+
+  ::
+
+      M6,820.2800,128.3770,M7,820.2800,128.3770,5.764e-03
+      M6,820.2800,122.9770,M7,820.2800,122.8050,5.713e-03
+      M6,820.2800,133.7770,M7,820.2800,133.7770,5.534e-03
+      M6,820.2800,139.1770,M7,820.2800,139.1770,5.057e-03
+
+  ``make ir-slices`` reads VDD_SW 1.10%, VSS 1.02% and VDD 1.13% on r31, and
+  the IR sum of both levels at 1.25 times the power 2.02%, 1.88% and 1.28%.
+
+The mutant check caught 26 of 30 (86.7%) and 19 of 20 control mutants, with
+control survivor 110 in place of 93. Coverage is 99.7% of lines and 99.2% of
+branches, power 488.4 mW.
+
+r32 and r33: the fixes not landed
+---------------------------------
+
+r32 kept every input's buffer from repair from the placement on, and gave
+each SRAM clock pin a BUFx8 of its own, fed from the net that feeds its
+nearest leaf. The placement then came out different, and the ECO ended at
+setup +6.0 ps and hold -8.2 ps by its own figures, against r31's +25.4 and
++22.0, so r32 was not carried on. r33 takes the same two fixes after the tree
+only, so that the placement stays r31's; its first try stopped on a script
+error in the hook, and the second had not finished its ECO when this record
+was written. Neither is in the committed flow; r31 is the final layout.

@@ -9,7 +9,7 @@ pixels a clock to the display pipe. Four identical hardened slices
 (`fru_slice`, one per column strip) sit on the switchable rail VDD_SW inside
 the top (`fru_top`) on VDD, in ASAP7 at 1.35 GHz.
 
-![fru_top routed, run r26](doc/images/fru_top.png)
+![fru_top routed, run r31](doc/images/fru_top.png)
 
 ## Targets and results
 
@@ -19,38 +19,41 @@ Each figure names the run that made it. Layout runs are listed in
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 740.7 ps at SS, 5% OCV, extracted | setup +19.2 ps (SS), hold +2.9 ps (FF) | r17, sign-off |
-| core clock, top | 740.7 ps at SS, 5% OCV, extracted | setup -28.0 ps (SS, 128 endpoints, `fab_tvalid` and `disp_ready`), hold met | r26, sign-off |
-| clock slew at the registers (ASAP7) | at most 60 ps at TT | slice 45.5 ps; top 62.95 ps at one pin of 6,115 (open) | r17, r26, sign-off |
-| port registers about their clock's mean | within 5% of the period (37.0 ps) | slice 21.5 ps; top passes | r17, r26, sign-off |
+| core clock, top | 740.7 ps at SS, 5% OCV, extracted | setup +35.6 ps (SS), hold +4.4 ps (FF), in every mode | r31, sign-off |
+| clock slew at the registers (ASAP7) | at most 60 ps at TT | slice 45.5 ps; top 86.7 ps at 35 pins of 6,115 behind one leaf with an SRAM on it (open) | r17, r31, sign-off |
+| port registers about their clock's mean | within 5% of the period (37.0 ps) | slice 21.5 ps; top 35.2 ps | r17, r31, sign-off |
 | throughput, peak workload | at least 6,214 pixels per 1000 cycles | 7,301 | bench `workload`, RTL |
 | fabric port to farthest line-buffer write | at most 6 cycles | 6 | `tests/latency/run.sh`, RTL |
 | slice utilisation | 63% | 63.38% in the final layout | r17, `make check-targets` |
-| channels between slices | at most 12 um | 11.98 um | r26, `make check-targets` |
-| SLVT share | at most 32% of cells | slice 9.9%, top 28.1% | r17, r26, `make check-targets` |
-| die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r26 |
+| channels between slices | at most 12 um | 11.98 um | r31, `make check-targets` |
+| SLVT share | at most 32% of cells | slice 9.9%, top 22.3% | r17, r31, `make check-targets` |
+| die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r31, r17 |
 | static IR drop, slice share | 0.6% | 0.51% (fed at the top's strap landings) | r17, sign-off |
-| static IR drop, top | 1.8% | own check: VDD_SW 1.69%, VSS 1.40%, VDD 1.27%; sign-off command: VDD 1.12% passes, VDD_SW 4.86% and VSS 4.36% at the slices' strap middles (open, `tool:`) | r26, `make ir-slices`, sign-off |
-| static IR drop, both levels at 1.25 times the power | 3% | VDD_SW 2.76%, VSS 2.32%, VDD 1.40% | r17, r26, `make check-ir-sum` |
-| scan shift through every chain | all chains | 8 chains of 8,158 to 8,233 cells at the top, 8 of 1,851 in the slice | r26, r17, `make scan-shift` |
-| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes | r26, `make power-off` |
-| flat timing across the hierarchy | met | setup -23.8 ps (the top's own `fab_tvalid` and `disp_ready` paths), hold +1.5 ps | r26, `make flat-timing` |
-| line and branch coverage | at least 90% | slice 100% / 99.4%; top 99.7% / 99.2% | r17, r26, sign-off `coverage` |
-| DRC | no class of error beyond a stock block's | slice clean; top 144 markers of M9.W.5 (M9 at most 2 um) | r17, r26, sign-off |
-| sign-off at both levels | SIGNOFF PASS | slice PASS (r17 layout, run again on the final RTL); top FAIL (DRC) with the rest open, see `signoff/pending` | r17, r26 |
+| static IR drop, top | 1.8% | own check: VDD_SW 1.10%, VSS 1.02%, VDD 1.13%; sign-off command: VDD passes, VDD_SW 4.40% and VSS 4.04% at the slices' strap middles (open, `tool:`) | r31, `make ir-slices`, sign-off |
+| static IR drop, both levels at 1.25 times the power | 3% | VDD_SW 2.02%, VSS 1.88%, VDD 1.28% | r17, r31, `make check-ir-sum` |
+| scan shift through every chain | all chains | 8 chains of 8,158 to 8,233 cells at the top, 8 of 1,851 in the slice | r31, r17, `make scan-shift` |
+| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes | r31, `make power-off` |
+| flat timing across the hierarchy | met | setup +13.7 ps (inside a slice; into the slices +28.5 ps), hold +11.3 ps | r31, `make flat-timing` |
+| line and branch coverage | at least 90% | slice 100% / 99.4%; top 99.7% / 99.2% | r17, r31, sign-off `coverage` |
+| DRC | no class of error beyond a stock block's | clean at both levels | r17, r31, sign-off |
+| sign-off at both levels | SIGNOFF PASS | slice PASS (r17 layout, run again on the final RTL and the new power sources); top FAIL: `fab_tvalid` without its input buffer, with clock slew and the command's IR at the slices open, see `signoff/pending` | r17, r31 |
 
 ## Status
 
 The slice is signed off. `signoff run signoff/fru_slice.toml` gave SIGNOFF
-PASS on its final layout, run r17, and again on the final RTL and bench.
+PASS on its final layout, run r17, and again on the final RTL and bench with
+the power sources of the new top grid.
 
-The top is not signed off. Its whole sign-off on run r26 gave SIGNOFF FAIL on
-DRC (144 markers of M9's 2 um width limit on straps widened for the IR drop).
-Setup at the slow corner, one register clock pin's slew and the command's IR
-figures on VDD_SW and VSS are open, each listed with its figure and cause in
-`signoff/pending`. The records are in `runs/`: the closure of run r26 in
-`runs/r23_r27_closure.rst`, the layout runs after it in
-`runs/r28_r31_closure.rst`, and the RTL freeze with the changes since in
-`runs/rtl_freeze.rst`. The top's own IR check, which stands in for the
+The top is not signed off. Its whole sign-off on run r31 meets setup, hold
+and the DRC deck, and fails on one port, `fab_tvalid`, whose input buffer a
+repair took out after the clock tree. Clock slew at 35 register pins behind
+one leaf that also carries an SRAM's clock, and the command's IR figures on
+VDD_SW and VSS, which take each slice's current at its strap middles, are
+open, each listed with its figure and cause in `signoff/pending`. The project's
+own checks pass on r31. The records are in `runs/`: the layout runs from the
+new grid to the final layout in `runs/r28_r31_closure.rst`, the closure of run
+r26 in `runs/r23_r27_closure.rst`, and the RTL freeze with the changes since
+in `runs/rtl_freeze.rst`. The top's own IR check, which stands in for the
 command's VDD_SW and VSS figures, is described in `power/README.rst`.
 
 ## Build and test
