@@ -8,7 +8,7 @@ on VDD. Coarse pixels come in on the north edge, raster lines leave on the
 south edge, and the register port, clocks and rail control are on the west
 end. These notes give what the chip team needs to place it, power it and
 test it. The ports and registers are specified in the Ankara-FRU interface,
-and the figures below come from the top's final layout, run r26, and the
+and the figures below come from the top's final layout, run r31, and the
 slice's, run r17, unless a row says otherwise.
 
 Outline
@@ -42,7 +42,7 @@ Pins
 
 Every signal pin sits on the die edge as a 0.024 x 0.084 um shape, on M4 along
 the west edge and on M5 along the north and south edges. The east edge has no
-pins. The positions are the pin centres of run r26's final layout.
+pins. The positions are the pin centres of run r31's final layout.
 
 =====  =====  ==========================================  =====================
 edge   layer  pins                                        span (um)
@@ -93,7 +93,7 @@ M8     H          power only
 M9     V          power only, the supply pins and the bump landings
 =====  =========  ===============================================================
 
-In run r26 no signal wire was drawn on M8 or M9. Inside the block a few
+In run r31 no signal wire was drawn on M8 or M9. Inside the block a few
 regions are kept free, which the layout already honours and the chip team
 needs only to know about: no top cell stands in the slice row, the channels
 between slices hold no cells, and the first 10 um of the north band above the
@@ -110,15 +110,13 @@ which never turns off, so the register file, the maps and the output buffers
 keep their contents. VDD_SW feeds the four slices and is switched by the PMIC
 on ``rail_off_req``. There is no power switch and no level shifter on the die.
 
-The top's grid meshes M7 to M9 over the whole die. M9 runs north to south,
-one strap of each net (VSS, VDD, VDD_SW in turn) in every 25 um, and M8 runs
-along the row, VDD and VSS in the bands and the west end, VDD_SW and VSS over
-each slice. VDD_SW is an island over each slice, fed by that slice's own
-bumps, so all VDD_SW bumps must be joined to the one PMIC rail off the die.
-In run r26 the M9 straps are 7 um wide, which breaks the kit's rule of 2 um at
-most on M9 (see What was not checked). The fix, narrower and more numerous M9
-straps under each bump, is not made yet, and the bump sites do not move with
-it.
+The top's grid meshes M7 to M9 over the whole die. M7 runs north to south
+with all three nets. Over the bands and the west end, M8 and M9 carry VDD and
+VSS; over each slice they carry VDD_SW and VSS alone, a 2 um strap of each
+every 6 um on both layers. The slice rows' M8 straps continue across the
+channels, so VDD_SW is one net on the die, and the M9 straps over the slices
+are pins of VDD_SW and VSS, as the core grid's M9 straps are of VDD and VSS
+(run r31, ``power/README.rst``).
 
 Bumps
 ~~~~~
@@ -145,7 +143,7 @@ u_slice_3     B, C   20-24           5       5    ``u_slice_3``
 all                            27    21      48
 ============  =====  ========  ====  ======  ===  ===============================
 
-Each bump lands on the M9 strap of its net under its pad. The bump view
+Each bump lands on the M9 straps of its net under its pad, about four of them. The bump view
 (``bumps.csv`` and its picture, written by ``make bumps`` from the
 floorplans) names each site, its net, position, layer and region, and its
 sites are the sources of the block's IR analysis.
@@ -153,23 +151,23 @@ sites are the sources of the block's IR analysis.
 Drop and current
 ~~~~~~~~~~~~~~~~
 
-The workload power is 483.6 mW in all (sign-off of run r26, typical corner),
+The workload power is 488.4 mW in all (sign-off of run r31, typical corner),
 of which each slice takes 96.7 mW (run r17), so VDD_SW carries about 553 mA
-and VDD about 138 mA at that load. The static drop limit of 3% at 1.25 times
+and VDD about 145 mA at that load. The static drop limit of 3% at 1.25 times
 that power is shared out as 0.6% inside a slice and 1.8% in the top, and the
 two add on VDD_SW and VSS.
 
 =======  ==================  ===========  ==============================
-rail     top (run r26)       slice (r17)  both levels at 1.25 x the power
+rail     top (run r31)       slice (r17)  both levels at 1.25 x the power
 =======  ==================  ===========  ==============================
-VDD      1.12%                            1.40%
-VDD_SW   1.69% (own check)   0.51%        2.76%
-VSS      1.40% (own check)   0.45%        2.32%
+VDD      1.03%                            1.28%
+VDD_SW   1.10% (own check)   0.51%        2.02%
+VSS      1.02% (own check)   0.49%        1.88%
 =======  ==================  ===========  ==============================
 
 The top's VDD_SW and VSS figures come from ``make ir-slices``, which feeds
 each slice's current in at its supply pins. The sign-off command takes that
-current at the middle of the slices' own straps and reads 4.86% and 4.36%
+current at the middle of the slices' own straps and reads 4.40% and 4.04%
 there, which counts the slice's straps a second time. The IR maps of both
 levels are part of the hand-off.
 
@@ -247,12 +245,14 @@ at 100 MHz, and there is no clock multiplexer in the block.
 clock         frequency            source                        mean arrival at the port
                                                                  registers (SS, TT, FF)
 ============  ===================  ============================  ===========================
-``clk_core``  1.35 GHz (740.7 ps)  the chip's core clock         940.4, 716.5, 585.6 ps
-``clk_reg``   200 MHz (5 ns)       the host's register bus       310.4, 234.9, 191.1 ps
+``clk_core``  1.35 GHz (740.7 ps)  the chip's core clock         646.2, 517.2, 440.5 ps
+``clk_reg``   200 MHz (5 ns)       the host's register bus       283.6, 228.2, 195.4 ps
                                    clock, asynchronous
 ============  ===================  ============================  ===========================
 
-The arrivals are from the sign-off of run r26. Each slice takes ``clk_core``
+The arrivals are from the sign-off of run r31. The top's tree is balanced to
+the slice clock pins, so each slice's registers take their clock about 330 ps
+(the slice's own tree, at SS) after the top's. Each slice takes ``clk_core``
 through a clock gate in the top, which the sequencer opens at power-up and
 ``test_mode`` forces open. The uncertainty is 22 ps for setup and 8 ps for
 hold on both clocks.
@@ -298,9 +298,9 @@ Every port is timed from the mean clock arrival at the port registers of its
 clock. The constraints pick a reference register whose clock pin arrives at
 that mean, and set each port's delay against it, so the block's insertion
 delay is not charged to the budget. The port registers must then stay within
-5% of the period (37.0 ps) or 30 ps of the mean. In run r26 the 777
-``clk_core`` port registers stayed within 21.1 ps of it at SS and the 78
-``clk_reg`` port registers within 4.7 ps. The Liberty views carry the block's
+5% of the period (37.0 ps) or 30 ps of the mean. In run r31 the 777
+``clk_core`` port registers stayed within 21.0 ps of it at every corner and
+the 78 ``clk_reg`` port registers within 14.8 ps. The Liberty views carry the block's
 clock insertion, so the chip's own timing with them includes it.
 
 .. list-table::
@@ -366,12 +366,8 @@ mode). ``scan_out[7]`` counts from ``clk_reg`` and the other scan ports from
 Timing is checked at three corners, SS (0.63 V, 100 C) for setup, FF
 (0.77 V, 0 C) for hold and TT (0.70 V, 25 C) for clock slew and power, with a
 derate of 5% early and late on every cell and net and 10% on the SRAMs, and
-with the one extraction of the final layout. In run r26 hold is met (+3.2 ps
-at FF) and setup misses by 28.0 ps at SS on two port paths, ``fab_tvalid``
-into the clock gates of the fabric input entries and ``disp_ready`` into the
-display queue's head. Both capture registers take their clock well before the
-reference register, partly because the 5% derate on a clock tree about 1 ns
-deep is not given back on a path from a port.
+with the one extraction of the final layout. In run r31 setup is met by
+35.6 ps at SS and hold by 4.4 ps at FF in every mode.
 
 Test mode and scan
 ------------------
@@ -388,17 +384,17 @@ of each slice from west to east, then a segment of top flops, and leaves at
 ``clk_core`` into ``clk_reg``, which is safe for hold.
 
 =======  ==================  ==============  ===========  ============  =============
-chain    cells (r26)         in each slice   top segment  last clock    at scan_out
+chain    cells (r31)         in each slice   top segment  last clock    at scan_out
 =======  ==================  ==============  ===========  ============  =============
 0 to 6   8,158               1,851           754          ``clk_core``  as shifted in
 7        8,233               1,851           829          ``clk_reg``   inverted
 =======  ==================  ==============  ===========  ============  =============
 
 The counts and polarities are the chain trace of ``make scan-shift`` on run
-r26's netlists, which found all 65,339 scan cells on a chain. The same target
+r31's netlists, which found all 65,339 scan cells on a chain. The same target
 shifts every chain of both final netlists at 100 MHz and checks that
 ``rail_off_req`` stays 0. The ``shift`` mode meets setup and hold at both
-levels (at the top +6.37 ns at SS and +3.2 ps at FF in run r26).
+levels (at the top +6.40 ns at SS and +4.4 ps at FF in run r31).
 
 Hand-off views
 --------------
@@ -464,14 +460,14 @@ from ``make ir-slices``.
 What was not checked
 --------------------
 
-The top is not signed off. Run r26's sign-off failed on DRC, with 144 markers
-of M9's 2 um maximum width on the grid's 7 um straps, and left open setup
-(-28.0 ps at SS), one register clock pin's slew (62.95 ps against 60 ps at TT)
-and the command's own drop on VDD_SW and VSS, for which the own check above
-stands in. Flat timing across both levels misses setup by 23.8 ps at SS on
-the same paths, and by 16.3 ps on the distribution into ``u_slice_3``, and
-meets hold (+1.5 ps at FF). The slice passed its whole
-sign-off on run r17.
+The top is not signed off. Run r31's sign-off meets setup, hold and the DRC
+deck, and fails on ``fab_tvalid``, whose input buffer a repair took out after
+the clock tree, so the port meets logic directly. 35 register clock pins
+behind one leaf that also carries an SRAM's clock have up to 86.7 ps of slew
+at TT (limit 60), and the command's own drop on VDD_SW and VSS, for which the
+own check above stands in, is open. Flat timing across both levels meets
+setup (+13.7 ps at SS) and hold (+11.3 ps at FF). The slice passed its whole
+sign-off on run r17, again with the power sources of the final top grid.
 
 The SRAMs have only a typical Liberty view, which sign-off derates by 10% at
 every corner. Every path through an SRAM in the slow and fast views, and the
@@ -480,10 +476,7 @@ an estimate. The IR analysis takes the SRAM array power from the
 specification (3.5 mW per 256x128, 2 mW per 256x64 and 6 mW per 256x256),
 which is an estimate as well.
 
-The IR figures above are from run r26's grid and bump view, in which column 09
-still belonged to the bands and the M9 straps were 7 um wide. Both change for
-the next layout, so the figures must be taken again. Only static drop was
-analysed.
+Only static drop was analysed.
 
 ASAP7 has no antenna rules, so the antenna check had nothing to judge at
 either level. No capture mode is timed with ``test_mode`` at 1, and no test
