@@ -56,6 +56,10 @@ r26 in `runs/r23_r27_closure.rst`, and the RTL freeze with the changes since
 in `runs/rtl_freeze.rst`. The top's own IR check, which stands in for the
 command's VDD_SW and VSS figures, is described in `power/README.rst`.
 
+`make handoff` gathers the hand-off views of both levels from these final
+layouts and sign-off runs (48 files, 626 MB, slice r17 and top r31; every
+check passed). Release 1.0 has not been made.
+
 ## Build and test
 
 | command | what it does |
