@@ -197,10 +197,47 @@ module fru_tb;
     end
   end
 
+  // One process performs the accesses in the order they were asked for, so
+  // that the handshake is not copied into each caller and a busy caller
+  // cannot starve another
+  bit        host_writes[$];
+  bit [9:0]  host_addresses[$];
+  bit [31:0] host_data[$];
+  bit [31:0] host_read_data;
+  bit        host_cancelled;
+  int        host_requests;
+  int        host_done;
+  event      host_asked;
+  event      host_answered;
+
+  initial begin
+    host_requests = 0;
+    host_done = 0;
+  end
+
   task automatic reg_access(input bit write, input bit [9:0] address, input bit [31:0] data,
                             output bit [31:0] read_data, output bit cancelled);
-    int waited;
-    while (reg_busy) @(posedge clk_reg);
+    int ticket;
+    host_writes.push_back(write);
+    host_addresses.push_back(address);
+    host_data.push_back(data);
+    host_requests++;
+    ticket = host_requests;
+    -> host_asked;
+    while (host_done != ticket) @(host_answered);
+    read_data = host_read_data;
+    cancelled = host_cancelled;
+  endtask
+
+  initial forever begin
+    int        waited;
+    bit        write;
+    bit [9:0]  address;
+    bit [31:0] data;
+    while (host_requests == host_done) @(host_asked);
+    write = host_writes.pop_front();
+    address = host_addresses.pop_front();
+    data = host_data.pop_front();
     reg_busy = 1'b1;
     reg_cancelled = 1'b0;
     @(posedge clk_reg);
@@ -214,9 +251,9 @@ module fru_tb;
       waited++;
       if (waited > 2000) bench_fail($sformatf("no reg_ack for address 0x%03x", address));
     end while (reg_ack !== 1'b1 && !reg_cancelled);
-    read_data = reg_rdata;
+    host_read_data = reg_rdata;
     reg_ack_time = $realtime;
-    cancelled = reg_cancelled;
+    host_cancelled = reg_cancelled;
     if (!reg_cancelled) begin
       reg_req <= 1'b0;
       waited = 0;
@@ -228,7 +265,9 @@ module fru_tb;
       reg_accesses++;
     end
     reg_busy = 1'b0;
-  endtask
+    host_done++;
+    -> host_answered;
+  end
 
   task automatic reg_write(bit [9:0] address, bit [31:0] data);
     bit [31:0] returned;

@@ -8,14 +8,22 @@ package fru_tb_pkg;
   bit failed = 1'b0;
 
   // Print the first failure only, so that it stays the last bench line. The
-  // $error after it gives the simulator a failing exit status.
+  // $error after it gives the simulator a failing exit status. The work is
+  // done in a class method, which the Verilator build keeps as one function
+  // instead of copying it into every caller.
+  class bench_report;
+    static function void fail(string message);
+      if (!failed) begin
+        failed = 1'b1;
+        $display("BENCH FAIL %s", message);
+        $error("bench failed");
+        $finish;
+      end
+    endfunction
+  endclass
+
   function automatic void bench_fail(string message);
-    if (!failed) begin
-      failed = 1'b1;
-      $display("BENCH FAIL %s", message);
-      $error("bench failed");
-      $finish;
-    end
+    bench_report::fail(message);
   endfunction
 
   class frame_record;
