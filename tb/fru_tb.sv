@@ -151,6 +151,9 @@ module fru_tb;
   real rail_fall_ns;
   real rail_rise_ns;
   bit  rail_fault;
+  bit  pmic_manual;
+
+  initial pmic_manual = 1'b0;
 
   task automatic run_pmic();
     int  elapsed;
@@ -159,7 +162,9 @@ module fru_tb;
     forever begin
       #1.0;
       target = rail_off_req === 1'b0 && !rail_fault;
-      if (rail_fault) begin
+      if (pmic_manual) begin
+        elapsed = 0;
+      end else if (rail_fault) begin
         rail_good = 1'b0;
         elapsed = 0;
       end else if (target == rail_good) begin
@@ -179,6 +184,8 @@ module fru_tb;
   bit        reg_busy;
   bit        reg_cancelled;
   realtime   reg_ack_time;
+  longint    reg_request_cycle;
+  longint    reg_ack_cycle;
   int        reg_accesses;
   bit [31:0] reg_shadow[16];
 
@@ -245,14 +252,20 @@ module fru_tb;
     reg_addr <= address;
     reg_wdata <= data;
     reg_req <= 1'b1;
+    reg_request_cycle = cycle;
     waited = 0;
     do begin
       @(posedge clk_reg);
       waited++;
-      if (waited > 2000) bench_fail($sformatf("no reg_ack for address 0x%03x", address));
+      if (waited > 2000) begin
+        bench_fail($sformatf("no reg_ack for address 0x%03x", address));
+        reg_req <= 1'b0;
+        reg_cancelled = 1'b1;
+      end
     end while (reg_ack !== 1'b1 && !reg_cancelled);
     host_read_data = reg_rdata;
     reg_ack_time = $realtime;
+    reg_ack_cycle = cycle;
     host_cancelled = reg_cancelled;
     if (!reg_cancelled) begin
       reg_req <= 1'b0;
@@ -260,7 +273,10 @@ module fru_tb;
       do begin
         @(posedge clk_reg);
         waited++;
-        if (waited > 2000) bench_fail($sformatf("reg_ack stuck high for address 0x%03x", address));
+        if (waited > 2000) begin
+          bench_fail($sformatf("reg_ack stuck high for address 0x%03x", address));
+          break;
+        end
       end while (reg_ack !== 1'b0);
       reg_accesses++;
     end
@@ -352,6 +368,7 @@ module fru_tb;
       if (status[2:0] == 3'(state)) return;
       if ($realtime - started > limit_ns) begin
         bench_fail($sformatf("power_state %0d not reached in %0.0f ns (STATUS 0x%08x)", state, limit_ns, status));
+        return;
       end
       #50.0;
     end
@@ -469,10 +486,12 @@ module fru_tb;
   frame_record  fabric_frames[$];
   frame_record  display_frames[$];
   bit           fabric_hold;
+  bit           fabric_drop;
   int           fabric_gap_percent;
 
   initial begin
     fabric_hold = 1'b0;
+    fabric_drop = 1'b0;
     fabric_gap_percent = 0;
   end
 
@@ -484,7 +503,9 @@ module fru_tb;
   endfunction
 
   always @(posedge clk_core) begin
-    if (fab_tvalid === 1'b1 && fab_tready === 1'b1) begin
+    if (fab_tvalid === 1'b1 && fab_tready === 1'b1 && fabric_frames.size() == 0) begin
+      bench_fail("fabric beat taken with no frame queued");
+    end else if (fab_tvalid === 1'b1 && fab_tready === 1'b1) begin
       frame_record owner;
       owner = fabric_frames[0];
       void'(fabric_queue.pop_front());
@@ -496,7 +517,9 @@ module fru_tb;
         void'(fabric_frames.pop_front());
       end
     end
-    if (fab_tvalid !== 1'b1 || fab_tready === 1'b1) begin
+    if (fabric_drop) begin
+      fab_tvalid <= 1'b0;
+    end else if (fab_tvalid !== 1'b1 || fab_tready === 1'b1) begin
       if (fabric_queue.size() > 0 && !fabric_hold
           && !(fabric_gap_percent > 0 && fabric_random.chance(fabric_gap_percent))) begin
         fab_tvalid <= 1'b1;
@@ -533,7 +556,8 @@ module fru_tb;
       @(posedge clk_core);
       if (stalled_since(since)) begin
         bench_fail($sformatf("no progress: frame %0d has %0d of %0d beats accepted, line %0d beat %0d on the display",
-                             record.id, record.accepted, record.beats, record.line, record.beat));
+                             record.id, record.accepted, record.beats, record.line, record.beat), record.owner);
+        return;
       end
     end
   endtask
@@ -581,8 +605,9 @@ module fru_tb;
     want_eol = frame.beat == LINE_BEATS - 1;
     if (disp_sof !== want_sof || disp_eol !== want_eol || disp_eye !== frame.eye) begin
       bench_fail($sformatf("frame %0d line %0d beat %0d: sof %b eol %b eye %b, expected %b %b %b",
-                           frame.id, frame.line, frame.beat, disp_sof, disp_eol, disp_eye, want_sof, want_eol, frame.eye));
-      return;
+                           frame.id, frame.line, frame.beat, disp_sof, disp_eol, disp_eye, want_sof, want_eol, frame.eye),
+                 frame.owner);
+      frame.errors++;
     end
     want = frame.model.display_beat(frame.line, frame.beat);
     if (disp_data !== want) begin
@@ -590,8 +615,9 @@ module fru_tb;
         if (disp_data[30 * p +: 30] !== want[30 * p +: 30]) begin
           bench_fail($sformatf("frame %0d eye %0d line %0d beat %0d pixel %0d (x %0d): expected %s, got %s",
                                frame.id, frame.eye, frame.line, frame.beat, p, 8 * frame.beat + p,
-                               rgb(want[30 * p +: 30]), rgb(disp_data[30 * p +: 30])));
-          return;
+                               rgb(want[30 * p +: 30]), rgb(disp_data[30 * p +: 30])), frame.owner);
+          frame.errors++;
+          break;
         end
       end
     end
@@ -617,7 +643,8 @@ module fru_tb;
       @(posedge clk_core);
       if (stalled_since(since)) begin
         bench_fail($sformatf("no progress: frame %0d at line %0d beat %0d, %0d of %0d input beats accepted",
-                             record.id, record.line, record.beat, record.accepted, record.beats));
+                             record.id, record.line, record.beat, record.accepted, record.beats), record.owner);
+        return;
       end
     end
   endtask
@@ -1100,7 +1127,10 @@ module fru_tb;
     since = cycle;
     while (record.accepted < beats) begin
       @(posedge clk_core);
-      if (stalled_since(since)) bench_fail($sformatf("no progress: frame %0d stuck at %0d beats", record.id, record.accepted));
+      if (stalled_since(since)) begin
+        bench_fail($sformatf("no progress: frame %0d stuck at %0d beats", record.id, record.accepted), record.owner);
+        return;
+      end
     end
   endtask
 
@@ -1112,7 +1142,10 @@ module fru_tb;
     while (ready_beats > 0) begin
       @(posedge clk_core);
       if (may_run_out && cycle - ((display_cycle > since) ? display_cycle : since) > 600) break;
-      if (stalled_since(since)) bench_fail($sformatf("no progress: display still to take %0d beats", ready_beats));
+      if (stalled_since(since)) begin
+        bench_fail($sformatf("no progress: display still to take %0d beats", ready_beats));
+        break;
+      end
     end
   endtask
 
@@ -1123,7 +1156,10 @@ module fru_tb;
     do begin
       #50.0;
       reg_read(ADDR_FLAGS, flags);
-      if ($realtime - start_time > limit_ns) bench_fail($sformatf("FLAGS 0x%08x: flag 0x%0x not set in time", flags, flag));
+      if ($realtime - start_time > limit_ns) begin
+        bench_fail($sformatf("FLAGS 0x%08x: flag 0x%0x not set in time", flags, flag));
+        return;
+      end
     end while ((flags & flag) == 0);
   endtask
 
@@ -1609,6 +1645,1133 @@ module fru_tb;
     finish_test(32'd0);
   endtask
 
+  // Meeting points: one directed sequence for each case of the interface's
+  // tables that no other run covers. A miss is counted against its case and
+  // the run goes on, so that the log shows every case.
+
+  longint rail_off_rise_cycle;
+  longint rail_off_fall_cycle;
+  longint rail_good_rise_cycle;
+  longint rail_drop_cycle;
+  logic   rail_off_before;
+  logic   rail_good_before;
+  bit     rail_window_open;
+  bit     rail_window_high;
+  bit     rail_window_low;
+
+  initial begin
+    rail_off_rise_cycle = -1;
+    rail_off_fall_cycle = -1;
+    rail_good_rise_cycle = -1;
+    rail_drop_cycle = -1;
+    rail_window_open = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (rail_off_req === 1'b1 && rail_off_before !== 1'b1) rail_off_rise_cycle = cycle;
+    if (rail_off_req === 1'b0 && rail_off_before === 1'b1) rail_off_fall_cycle = cycle;
+    if (rail_good === 1'b1 && rail_good_before !== 1'b1) rail_good_rise_cycle = cycle;
+    rail_off_before = rail_off_req;
+    rail_good_before = rail_good;
+    if (rail_window_open) begin
+      if (rail_off_req === 1'b1) rail_window_high = 1'b1;
+      if (rail_off_req === 1'b0) rail_window_low = 1'b1;
+    end
+  end
+
+  function automatic void open_case(string name);
+    case_name = name;
+    void'(case_index(name));
+    $display("note: case %s at cycle %0d", name, cycle);
+  endfunction
+
+  // A one-tile-row frame, mostly at quarter rate so that its input is short
+  function automatic frame_record meeting_frame(bit eye, bit [31:0] gaze, bit [31:0] band, string owner);
+    fru_model    model;
+    frame_record record;
+    model = new(1, eye);
+    model.set_gaze_word(gaze);
+    model.set_band_word(band);
+    for (int tx = 0; tx < 64; tx++) begin
+      bit [1:0] code;
+      code = (tx % 9 == 4) ? 2'd0 : (tx % 5 == 2) ? 2'd1 : 2'(test_random.range(2, 3));
+      model.map_nibble[0][tx] = {2'(test_random.next()), code};
+    end
+    model.prepare();
+    record = build_frame(model, FILL_RANDOM, 8, 1'b0, band);
+    record.owner = owner;
+    return record;
+  endfunction
+
+  // Another frame of the same pixels and settings
+  function automatic frame_record clone_frame(frame_record source, string owner);
+    frame_record record;
+    record = new(frame_count);
+    frame_count++;
+    record.eye = source.eye;
+    record.model = source.model;
+    record.stream = source.stream;
+    record.band = source.band;
+    record.owner = owner;
+    return record;
+  endfunction
+
+  // The same rates in other codes: 2 and 3 swapped and the unused bits inverted
+  function automatic bit [63:0] same_rates_word(bit [63:0] word);
+    for (int k = 0; k < 16; k++) begin
+      bit [3:0] nibble;
+      nibble = word[4 * k +: 4];
+      nibble[3:2] = ~nibble[3:2];
+      if (nibble[1]) nibble[0] = ~nibble[0];
+      word[4 * k +: 4] = nibble;
+    end
+    return word;
+  endfunction
+
+  task automatic read_map_word(bit eye, int word, output bit [63:0] value);
+    bit [31:0] low;
+    bit [31:0] high;
+    take_map_lock();
+    reg_write(ADDR_MAP_PTR, {22'd0, eye, 8'(word), 1'b0});
+    reg_read(ADDR_MAP_DATA, low);
+    reg_read(ADDR_MAP_DATA, high);
+    map_lock = 1'b0;
+    value = {high, low};
+  endtask
+
+  task automatic remove_display(frame_record record);
+    foreach (display_frames[index]) begin
+      if (display_frames[index] == record) begin
+        display_frames.delete(index);
+        return;
+      end
+    end
+  endtask
+
+  // Rail control
+
+  task automatic rail_drop();
+    rail_fault = 1'b1;
+    rail_good = 1'b0;
+    rail_drop_cycle = cycle;
+  endtask
+
+  task automatic wait_rail_off(bit level, int limit, string what, output bit seen);
+    int count;
+    count = 0;
+    while (rail_off_req !== level && count < limit) begin
+      @(posedge clk_core);
+      count++;
+    end
+    seen = rail_off_req === level;
+    if (!seen) bench_fail($sformatf("%s: rail_off_req not %b within %0d cycles", what, level, limit));
+
+    // Let the rail monitor of this edge run first
+    #0.01;
+  endtask
+
+  // An abort by the rail, after which the unit powers up again if fov_enable is set
+  task automatic fault_abort(string what);
+    bit seen;
+    rail_drop();
+    wait_rail_off(1'b1, 40, what, seen);
+    #20.0;
+    rail_fault = 1'b0;
+  endtask
+
+  // A low pulse on rail_good that the PMIC model does not see
+  task automatic rail_pulse(real length_ns);
+    pmic_manual = 1'b1;
+    @(posedge clk_core);
+    #0.2;
+    rail_good = 1'b0;
+    rail_drop_cycle = cycle;
+    #(length_ns);
+    rail_good = 1'b1;
+    #2.0;
+    pmic_manual = 1'b0;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Display held with a beat on the port
+  task automatic hold_display(string what);
+    int count;
+    ready_beats = 0;
+    count = 0;
+    while (!(disp_valid === 1'b1 && disp_ready === 1'b0) && count < 20000) begin
+      @(posedge clk_core);
+      count++;
+    end
+    if (count >= 20000) bench_fail($sformatf("%s: no display beat waiting", what));
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_line(frame_record record, int line);
+    longint since;
+    since = cycle;
+    while (record.line < line && !record.output_done) begin
+      @(posedge clk_core);
+      if (stalled_since(since)) begin
+        bench_fail($sformatf("no progress: frame %0d at line %0d", record.id, record.line), record.owner);
+        return;
+      end
+    end
+  endtask
+
+  // Core reset between groups: the frames in flight are dropped, the next frame is a left one
+  task automatic restart();
+    while (reg_busy) @(posedge clk_reg);
+    fabric_hold = 1'b1;
+    foreach (display_frames[index]) begin
+      display_frames[index].abortable = 1'b1;
+      display_frames[index].partial_line = 1'b1;
+    end
+    off_edge();
+    rst_core_n = 1'b0;
+    fabric_drop = 1'b1;
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    fabric_queue.delete();
+    fabric_frames.delete();
+    wait_cycles(4);
+    fabric_drop = 1'b0;
+    fabric_hold = 1'b0;
+    ready_beats = -1;
+    close_aborted();
+    rail_fall_ns = 60.0;
+    rail_rise_ns = 100.0;
+  endtask
+
+  // One staging register serves both maps and every word
+  task automatic meeting_staging();
+    bit [63:0] value;
+    bit [31:0] data;
+    open_case("staging");
+    take_map_lock();
+    reg_write(ADDR_MAP_PTR, {22'd0, 1'b1, 8'd200, 1'b0});
+    reg_write(ADDR_MAP_DATA, 32'h1111_2222);
+    reg_write(ADDR_MAP_DATA, 32'h3333_4444);
+
+    // Half 0 of right word 200, then half 1 of left word 201
+    reg_write(ADDR_MAP_PTR, {22'd0, 1'b1, 8'd200, 1'b0});
+    reg_write(ADDR_MAP_DATA, 32'hA5A5_0001);
+    reg_write(ADDR_MAP_PTR, {22'd0, 1'b0, 8'd201, 1'b1});
+    reg_write(ADDR_MAP_DATA, 32'h5A5A_0002);
+
+    // Half 0 of left word 202, reads of both halves of right word 200, then half 1 of right word 203
+    reg_write(ADDR_MAP_PTR, {22'd0, 1'b0, 8'd202, 1'b0});
+    reg_write(ADDR_MAP_DATA, 32'hC3C3_0003);
+    reg_write(ADDR_MAP_PTR, {22'd0, 1'b1, 8'd200, 1'b0});
+    reg_read(ADDR_MAP_DATA, data);
+    if (data !== 32'h1111_2222) bench_fail($sformatf("right word 200 half 0 reads 0x%08x after a half-0 write alone", data));
+    reg_read(ADDR_MAP_DATA, data);
+    if (data !== 32'h3333_4444) bench_fail($sformatf("right word 200 half 1 reads 0x%08x", data));
+    reg_expect(ADDR_MAP_PTR, {22'd0, 1'b1, 8'd201, 1'b0}, '1, "MAP_PTR after two MAP_DATA reads");
+    reg_write(ADDR_MAP_PTR, {22'd0, 1'b1, 8'd203, 1'b1});
+    reg_write(ADDR_MAP_DATA, 32'h3C3C_0004);
+    map_lock = 1'b0;
+
+    read_map_word(1'b0, 201, value);
+    if (value !== 64'h5A5A_0002_A5A5_0001) bench_fail($sformatf("left word 201 reads 0x%016x, expected 0x5a5a0002a5a50001", value));
+    read_map_word(1'b1, 203, value);
+    if (value !== 64'h3C3C_0004_C3C3_0003) bench_fail($sformatf("right word 203 reads 0x%016x, expected 0x3c3c0004c3c30003", value));
+    read_map_word(1'b1, 200, value);
+    if (value !== 64'h3333_4444_1111_2222) bench_fail($sformatf("right word 200 reads 0x%016x, expected 0x3333444411112222", value));
+  endtask
+
+  // A flag set by the unit against a clear from the host
+  task automatic meeting_flags();
+    frame_record stray;
+    bit [31:0]   flags;
+    int          outcomes[2];
+    open_case("flags_clear");
+    clear_flags(32'h7, "flags_clear: start");
+
+    // A flag set between the host's read and its clear survives a write-back of the bits read
+    stray = stray_beats(1, 1'b0);
+    send_frame(stray, 1'b0);
+    wait_input(stray);
+    reg_read(ADDR_FLAGS, flags);
+    if (flags[2:0] !== 3'b100) bench_fail($sformatf("FLAGS 0x%08x after a stray beat", flags));
+    power_up();
+    fault_abort("flags_clear");
+    reg_write(ADDR_FLAGS, flags);
+    reg_expect(ADDR_FLAGS, FLAG_ABORTED, 32'h7, "flags_clear: aborted set after the read, stray_beat written back");
+    clear_flags(FLAG_ABORTED, "flags_clear: aborted cleared");
+    wait_power_state(STATE_ON, 20000.0);
+
+    // A stray beat taken at points across the clear of stray_beat
+    outcomes = '{0, 0};
+    for (int step = 0; step < 8; step++) begin
+      longint request;
+      longint acknowledge;
+      stray = stray_beats(1, 1'b0);
+      fabric_hold = 1'b1;
+      send_frame(stray, 1'b0);
+      fork
+        begin
+          reg_write(ADDR_FLAGS, FLAG_STRAY_BEAT);
+          request = reg_request_cycle;
+          acknowledge = reg_ack_cycle;
+        end
+        begin
+          wait (reg_req === 1'b1);
+          #(1.0 + 4.0 * real'(step));
+          @(posedge clk_core);
+          #0.1;
+          fabric_hold = 1'b0;
+          wait_input(stray);
+          fabric_hold = 1'b1;
+        end
+      join
+      reg_read(ADDR_FLAGS, flags);
+      outcomes[flags[2]]++;
+      if (flags[2] == 1'b0 && stray.first_cycle > acknowledge) begin
+        bench_fail($sformatf("stray beat taken at cycle %0d, after the clear's reg_ack at %0d, is lost",
+                             stray.first_cycle, acknowledge));
+      end
+      if (flags[2] == 1'b1 && stray.first_cycle + 16 < request) begin
+        bench_fail($sformatf("stray beat taken at cycle %0d, well before the clear's reg_req at %0d, survives it",
+                             stray.first_cycle, request));
+      end
+      if (flags[1:0] != 0) bench_fail($sformatf("FLAGS 0x%08x: another flag set", flags));
+      clear_flags(FLAG_STRAY_BEAT, "flags_clear: between steps");
+    end
+    fabric_hold = 1'b0;
+    $display("note: flags_clear: stray_beat cleared %0d times, kept %0d times", outcomes[0], outcomes[1]);
+  endtask
+
+  // rail_good falling or pulsing low while the slices start, run or drain
+  task automatic meeting_rail_states(output int ctrl_latency);
+    bit seen;
+    open_case("rail_falls_starting");
+
+    // Cycles from a CTRL request to its effect, to place the drain ends below
+    power_down();
+    wait (rail_good === 1'b0);
+    reg_write(ADDR_CTRL, 32'd1);
+    wait_rail_off(1'b0, 200, "rail_falls_starting: rise wait", seen);
+    ctrl_latency = int'(rail_off_fall_cycle - reg_request_cycle);
+    $display("note: CTRL write to rail_off_req falling: %0d cycles", ctrl_latency);
+
+    // State 3, fov_enable set: abort, then a new power-up
+    wait (rail_good === 1'b1);
+    wait_cycles(10);
+    #0.3;
+    fault_abort("rail_falls_starting: state 3");
+    expect_flags(FLAG_ABORTED, "rail_falls_starting: state 3");
+    clear_flags(FLAG_ABORTED, "rail_falls_starting: state 3");
+    wait_power_state(STATE_ON, 20000.0);
+
+    // State 5 with no frame: fov_enable cleared while the slices start
+    power_down();
+    wait (rail_good === 1'b0);
+    reg_write(ADDR_CTRL, 32'd1);
+    wait (rail_good === 1'b1);
+    fork
+      reg_write(ADDR_CTRL, 32'd0);
+      begin
+        wait_cycles(22);
+        #0.3;
+        fault_abort("rail_falls_starting: state 5");
+      end
+    join
+    expect_flags(FLAG_ABORTED, "rail_falls_starting: state 5 with no frame");
+    clear_flags(FLAG_ABORTED, "rail_falls_starting: state 5");
+    wait_cycles(400);
+    reg_expect(ADDR_STATUS, 32'd0, 32'h3F, "rail_falls_starting: off after the abort with fov_enable clear");
+    if (rail_off_req !== 1'b1) bench_fail("rail_off_req low after the abort with fov_enable clear");
+
+    // Pulses longer than one clk_core period always abort
+    open_case("rail_pulse");
+    power_up();
+    rail_pulse(0.8);
+    wait_rail_off(1'b1, 12, "rail_pulse: 0.8 ns in state 4", seen);
+    expect_flags(FLAG_ABORTED, "rail_pulse: 0.8 ns in state 4");
+    clear_flags(FLAG_ABORTED, "rail_pulse");
+    wait_power_state(STATE_ON, 20000.0);
+
+    // A shorter one may or may not
+    rail_pulse(0.3);
+    wait_cycles(12);
+    begin
+      bit [31:0] flags;
+      bit        aborted;
+      aborted = rail_off_req === 1'b1;
+      reg_read(ADDR_FLAGS, flags);
+      if (flags[0] != aborted) bench_fail($sformatf("rail_pulse: 0.3 ns pulse, rail_off_req %b but FLAGS 0x%08x", aborted, flags));
+      $display("note: rail_pulse: a 0.3 ns pulse %s", aborted ? "aborted" : "was not seen");
+    end
+    clear_flags(FLAG_ABORTED, "rail_pulse");
+    wait_power_state(STATE_ON, 20000.0);
+
+    // State 3
+    power_down();
+    wait (rail_good === 1'b0);
+    reg_write(ADDR_CTRL, 32'd1);
+    wait (rail_good === 1'b1);
+    wait_cycles(8);
+    rail_pulse(0.8);
+    wait_rail_off(1'b1, 12, "rail_pulse: 0.8 ns in state 3", seen);
+    expect_flags(FLAG_ABORTED, "rail_pulse: 0.8 ns in state 3");
+    clear_flags(FLAG_ABORTED, "rail_pulse");
+    wait_power_state(STATE_ON, 20000.0);
+  endtask
+
+  // CTRL writes and FLAGS clears at points across an abort
+  task automatic meeting_write_at_abort();
+    bit [31:0] flags;
+    bit [31:0] status;
+    int        outcomes[2];
+    open_case("write_at_abort");
+
+    // fov_enable written 1: the unit powers up again after each abort
+    for (int step = 0; step < 4; step++) begin
+      fork
+        reg_write(ADDR_CTRL, 32'd1);
+        begin
+          wait (reg_req === 1'b1);
+          #(2.0 + 6.0 * real'(step));
+          off_edge();
+          fault_abort("write_at_abort: CTRL 1");
+        end
+      join
+      wait_power_state(STATE_ON, 20000.0);
+      expect_flags(FLAG_ABORTED, "write_at_abort: CTRL 1");
+      clear_flags(FLAG_ABORTED, "write_at_abort");
+    end
+
+    // fov_enable written 0: the unit stays off
+    for (int step = 0; step < 4; step++) begin
+      fork
+        reg_write(ADDR_CTRL, 32'd0);
+        begin
+          wait (reg_req === 1'b1);
+          #(2.0 + 6.0 * real'(step));
+          off_edge();
+          fault_abort("write_at_abort: CTRL 0");
+        end
+      join
+      wait_cycles(700);
+      reg_read(ADDR_STATUS, status);
+      if (status[2:0] != 3'(STATE_OFF) || rail_off_req !== 1'b1) begin
+        bench_fail($sformatf("write_at_abort: STATUS 0x%08x, rail_off_req %b after CTRL 0 met an abort", status, rail_off_req));
+      end
+      clear_flags(FLAG_ABORTED, "write_at_abort");
+      power_up();
+    end
+
+    // Clear of aborted while it is set, against an abort that sets it again
+    fault_abort("write_at_abort: first");
+    wait_power_state(STATE_ON, 20000.0);
+    outcomes = '{0, 0};
+    for (int step = 0; step < 6; step++) begin
+      longint request;
+      longint acknowledge;
+      fork
+        begin
+          reg_write(ADDR_FLAGS, FLAG_ABORTED);
+          request = reg_request_cycle;
+          acknowledge = reg_ack_cycle;
+        end
+        begin
+          wait (reg_req === 1'b1);
+          #(1.0 + 5.0 * real'(step));
+          off_edge();
+          fault_abort("write_at_abort: FLAGS clear");
+        end
+      join
+      reg_read(ADDR_FLAGS, flags);
+      outcomes[flags[0]]++;
+      if (flags[0] == 1'b0 && acknowledge <= rail_drop_cycle) begin
+        bench_fail($sformatf("clear acknowledged at cycle %0d, before the rail fell at %0d, and aborted reads 0",
+                             acknowledge, rail_drop_cycle));
+      end
+      if (flags[0] == 1'b1 && request >= rail_off_rise_cycle) begin
+        bench_fail($sformatf("clear requested at cycle %0d, after rail_off_req rose at %0d, and aborted reads 1",
+                             request, rail_off_rise_cycle));
+      end
+      wait_power_state(STATE_ON, 20000.0);
+      if (step < 5 && !flags[0]) begin
+        fault_abort("write_at_abort: set again");
+        wait_power_state(STATE_ON, 20000.0);
+      end
+    end
+    $display("note: write_at_abort: aborted cleared %0d times, kept %0d times", outcomes[0], outcomes[1]);
+    clear_flags(32'h7, "write_at_abort: end");
+  endtask
+
+  // DRAIN written during a drain, a drain held by the display, and a rail pulse while draining
+  task automatic meeting_drains(frame_record base);
+    frame_record frame;
+    bit          seen;
+    longint      drain_request;
+    longint      drain_acknowledge;
+    longint      write_request;
+    longint      write_acknowledge;
+
+    // DRAIN lowered below the count: abort within 2 cycles of the write
+    open_case("drain_write");
+    configure(base);
+    power_up();
+    frame = clone_frame(base, "drain_write");
+    frame.abortable = 1'b1;
+    start(1'b0);
+    send_frame(frame, 1'b1);
+    wait_line(frame, 2);
+    hold_display("drain_write");
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_expect(ADDR_STATUS, 32'd5, 32'h7, "drain_write: draining with the display held");
+    wait_cycles(800);
+    if (rail_off_req !== 1'b0) bench_fail("drain_write: rail_off_req high before DRAIN was written");
+    reg_write(ADDR_DRAIN, 32'd100);
+    write_request = reg_request_cycle;
+    write_acknowledge = reg_ack_cycle;
+    if (rail_off_rise_cycle < write_request || rail_off_rise_cycle > write_acknowledge) begin
+      bench_fail($sformatf("DRAIN 100 written at cycles %0d to %0d into an 800-cycle drain, rail_off_req rose at %0d",
+                           write_request, write_acknowledge, rail_off_rise_cycle));
+    end
+    reg_expect(ADDR_FLAGS, FLAG_ABORTED, FLAG_ABORTED, "drain_write: DRAIN below the count");
+    flush_frame(frame, 0);
+    ready_beats = -1;
+    wait_input(frame);
+    close_aborted();
+    clear_flags(32'h7, "drain_write");
+
+    // DRAIN raised above the count: the time-out counts from the start of the drain
+    reg_write(ADDR_DRAIN, 32'h0001_0000);
+    power_up();
+    frame = clone_frame(base, "ready_low_drain");
+    frame.abortable = 1'b1;
+    start(1'b0);
+    send_frame(frame, 1'b1);
+    wait_line(frame, 2);
+    hold_display("drain_write");
+    reg_write(ADDR_CTRL, 32'd0);
+    drain_request = reg_request_cycle;
+    drain_acknowledge = reg_ack_cycle;
+    wait_cycles(300);
+    reg_write(ADDR_DRAIN, 32'd1200);
+    write_request = reg_request_cycle;
+    wait_rail_off(1'b1, 3000, "drain_write: DRAIN 1200", seen);
+    if (rail_off_rise_cycle < drain_request + 1200 || rail_off_rise_cycle > drain_acknowledge + 1204) begin
+      bench_fail($sformatf("drain began at cycles %0d to %0d, DRAIN 1200 written at %0d, rail_off_req rose at %0d",
+                           drain_request, drain_acknowledge, write_request, rail_off_rise_cycle));
+    end
+
+    // The display stays held across the abort, and the complete lines leave afterwards with the unit off
+    open_case("ready_low_drain");
+    reg_expect(ADDR_FLAGS, FLAG_ABORTED, FLAG_ABORTED, "ready_low_drain: drain timed out");
+    wait_cycles(500);
+    reg_expect(ADDR_STATUS, 32'd0, 32'h7, "ready_low_drain: off before the display takes the lines");
+    begin
+      int line;
+      line = frame.line;
+      flush_frame(frame, 0);
+      ready_beats = -1;
+      wait_input(frame);
+      close_aborted();
+      if (frame.line <= line) bench_fail($sformatf("ready_low_drain: no line left after the abort (line %0d)", line));
+      $display("note: ready_low_drain: lines %0d to %0d left after the abort", line, frame.line - 1);
+    end
+    reg_expect(ADDR_STATUS, 32'd0, 32'hF, "ready_low_drain: off and no frame after the lines left");
+    clear_flags(32'h7, "ready_low_drain");
+
+    // A pulse while draining
+    open_case("rail_pulse");
+    reg_write(ADDR_DRAIN, 32'h0001_0000);
+    power_up();
+    frame = clone_frame(base, "rail_pulse");
+    frame.abortable = 1'b1;
+    start(1'b0);
+    send_frame(frame, 1'b1);
+    wait_line(frame, 1);
+    hold_display("rail_pulse");
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_expect(ADDR_STATUS, 32'd5, 32'h7, "rail_pulse: draining");
+    rail_pulse(0.8);
+    wait_rail_off(1'b1, 12, "rail_pulse: 0.8 ns in state 5", seen);
+    reg_expect(ADDR_FLAGS, FLAG_ABORTED, FLAG_ABORTED, "rail_pulse: 0.8 ns in state 5");
+    flush_frame(frame, 0);
+    ready_beats = -1;
+    wait_input(frame);
+    close_aborted();
+    clear_flags(32'h7, "rail_pulse");
+  endtask
+
+  // Start-of-frame beats taken at points across an abort
+  task automatic meeting_sof_at_abort(frame_record base);
+    int outcomes[2];
+    open_case("sof_at_abort");
+    power_up();
+    outcomes = '{0, 0};
+    for (int step = 0; step < 9; step++) begin
+      frame_record frame;
+      bit [31:0]   status;
+      longint      taken;
+      frame = clone_frame(base, "sof_at_abort");
+      start(1'b0);
+      wait_cycles(60);
+      fabric_hold = 1'b1;
+      send_frame(frame, 1'b1);
+      @(posedge clk_core);
+      fork
+        begin
+          wait_cycles(4);
+          #0.3;
+          fault_abort("sof_at_abort");
+        end
+        begin
+          if (step > 0) wait_cycles(step);
+          #0.1;
+          fabric_hold = 1'b0;
+          for (int count = 0; count < 4000 && frame.accepted == 0; count++) @(posedge clk_core);
+          #0.1;
+          fabric_hold = 1'b1;
+        end
+      join
+      wait_cycles(20);
+      reg_read(ADDR_STATUS, status);
+      taken = frame.first_cycle;
+      outcomes[status[4]]++;
+      $display("note: sof_at_abort: start of frame taken %0d cycles from rail_off_req rising, armed0 %b",
+               taken - rail_off_rise_cycle, status[4]);
+      if (status[4] == 1'b1 && taken <= rail_off_rise_cycle - 3) begin
+        bench_fail($sformatf("start of frame taken at cycle %0d, before the abort (rail_off_req at %0d), left the eye armed",
+                             taken, rail_off_rise_cycle));
+      end
+      if (status[4] == 1'b0 && taken >= rail_off_rise_cycle) begin
+        bench_fail($sformatf("start of frame taken at cycle %0d, after the abort (rail_off_req at %0d), used up the arm",
+                             taken, rail_off_rise_cycle));
+      end
+
+      if (status[4] == 1'b0) begin
+        // Dropped: nothing of it may reach the display, and its other beats are stray
+        remove_display(frame);
+        flush_frame(frame, 0);
+        wait_power_state(STATE_ON, 20000.0);
+        fabric_hold = 1'b0;
+        wait_input(frame);
+      end else begin
+        // Held in the port: the frame runs after the power-up, and is cut short by another abort
+        wait_power_state(STATE_ON, 20000.0);
+        fabric_hold = 1'b0;
+        wait_line(frame, 2);
+        fault_abort("sof_at_abort: second abort");
+        frame.abortable = 1'b1;
+        flush_frame(frame, 0);
+        wait_power_state(STATE_ON, 20000.0);
+        wait_input(frame);
+      end
+      close_aborted();
+      clear_flags(32'h7, "sof_at_abort");
+    end
+    $display("note: sof_at_abort: %0d frames dropped with their arm, %0d held for the next power-up", outcomes[0], outcomes[1]);
+  endtask
+
+  // START of an eye at points across the acceptance of its start-of-frame beat
+  task automatic meeting_start_at_sof(frame_record base);
+    int        outcomes[2];
+    bit [31:0] status;
+    open_case("start_at_sof");
+    outcomes = '{0, 0};
+    reg_read(ADDR_STATUS, status);
+    for (int step = 0; step < 9; step++) begin
+      frame_record frame;
+      longint      request;
+      longint      acknowledge;
+      real         lead;
+      if (!status[4]) start(1'b0);
+      wait_cycles(60);
+      frame = clone_frame(base, "start_at_sof");
+      frame.abortable = 1'b1;
+      fabric_hold = 1'b1;
+      send_frame(frame, 1'b1);
+
+      // The start of frame released from about 15 ns before the START to 35 ns after it
+      lead = 6.25 * real'(step) - 15.0;
+      @(posedge clk_reg);
+      fork
+        begin
+          if (lead < 0.0) #(-lead);
+          start(1'b0);
+          request = reg_request_cycle;
+          acknowledge = reg_ack_cycle;
+        end
+        begin
+          if (lead > 0.0) #(lead);
+          #5.0;
+          @(posedge clk_core);
+          #0.1;
+          fabric_hold = 1'b0;
+        end
+      join
+      wait_cycles(20);
+      reg_read(ADDR_STATUS, status);
+      outcomes[status[4]]++;
+      $display("note: start_at_sof: START requested %0d and acknowledged %0d cycles from the start of frame, armed0 %b",
+               request - frame.first_cycle, acknowledge - frame.first_cycle, status[4]);
+      if (status[4] == 1'b1 && acknowledge < frame.first_cycle) begin
+        bench_fail($sformatf("START acknowledged at cycle %0d, before the start of frame at %0d, armed the next frame",
+                             acknowledge, frame.first_cycle));
+      end
+      if (status[4] == 1'b0 && request > frame.first_cycle) begin
+        bench_fail($sformatf("START requested at cycle %0d, after the start of frame at %0d, was ignored",
+                             request, frame.first_cycle));
+      end
+      wait_line(frame, 1);
+      fault_abort("start_at_sof");
+      flush_frame(frame, 0);
+      wait_power_state(STATE_ON, 20000.0);
+      wait_input(frame);
+      close_aborted();
+      clear_flags(32'h7, "start_at_sof");
+    end
+    $display("note: start_at_sof: START ignored %0d times, armed %0d times", outcomes[0], outcomes[1]);
+
+    // A START written once STATUS shows the arm used up always arms
+    begin
+      frame_record frame;
+      longint      since;
+      if (!status[4]) start(1'b0);
+      wait_cycles(60);
+      frame = clone_frame(base, "start_at_sof");
+      frame.abortable = 1'b1;
+      fabric_hold = 1'b0;
+      send_frame(frame, 1'b1);
+      since = cycle;
+      do begin
+        reg_read(ADDR_STATUS, status);
+      end while (status[4] && cycle - since < 20000);
+      start(1'b0);
+      reg_expect(ADDR_STATUS, 32'h10, 32'h10, "start_at_sof: START after STATUS showed armed0 at 0");
+      wait_line(frame, 1);
+      fault_abort("start_at_sof");
+      flush_frame(frame, 0);
+      wait_power_state(STATE_ON, 20000.0);
+      wait_input(frame);
+      close_aborted();
+      clear_flags(32'h7, "start_at_sof");
+    end
+  endtask
+
+  // STATUS and FLAGS read back to back while their fields change
+
+  bit     poll_stop;
+  bit     poll_done;
+  longint status_armed_cycle;
+  longint status_abort_cycle;
+  longint stray_cycles[$];
+
+  int poll_reads;
+  bit poll_states[6];
+
+  task automatic status_poller();
+    bit [2:0] sticky;
+    bit       flags_read;
+    sticky = 3'b000;
+    flags_read = 1'b0;
+    poll_reads = 0;
+    foreach (poll_states[state]) poll_states[state] = 1'b0;
+    while (!poll_stop) begin
+      bit [31:0] value;
+      bit [2:0]  flags;
+      longint    request;
+      longint    acknowledge;
+      rail_window_high = 1'b0;
+      rail_window_low = 1'b0;
+      rail_window_open = 1'b1;
+      reg_read(flags_read ? ADDR_FLAGS : ADDR_STATUS, value);
+      request = reg_request_cycle;
+      acknowledge = reg_ack_cycle;
+      wait_cycles(2);
+      rail_window_open = 1'b0;
+
+      // Sticky flags and their copies in STATUS never fall without a clear, and show once set
+      flags = flags_read ? value[2:0] : value[10:8];
+      if ((flags & sticky) != sticky) begin
+        bench_fail($sformatf("%s reads 0x%08x after flags 0x%0x were seen", flags_read ? "FLAGS" : "STATUS", value, sticky));
+      end
+      sticky |= flags;
+      foreach (stray_cycles[index]) begin
+        if (request >= stray_cycles[index] + 20 && !flags[2]) begin
+          bench_fail($sformatf("read at cycle %0d misses the stray beat of cycle %0d", request, stray_cycles[index]));
+        end
+      end
+      if (status_abort_cycle >= 0 && request >= status_abort_cycle + 20 && !flags[0]) begin
+        bench_fail($sformatf("read at cycle %0d misses the abort of cycle %0d", request, status_abort_cycle));
+      end
+
+      // Fields of one edge: the power state agrees with rail_off_req, and an arm is used up as its frame starts
+      poll_reads++;
+      if (!flags_read) begin
+        if (value[2:0] <= 3'd5) poll_states[value[2:0]] = 1'b1;
+        if (value[2:0] > 3'd5) bench_fail($sformatf("STATUS 0x%08x: power_state out of range", value));
+        if (value[2:0] <= 3'd1 && !rail_window_high) begin
+          bench_fail($sformatf("STATUS 0x%08x read at cycles %0d to %0d while rail_off_req was low", value, request, acknowledge));
+        end
+        if (value[2:0] >= 3'd2 && !rail_window_low) begin
+          bench_fail($sformatf("STATUS 0x%08x read at cycles %0d to %0d while rail_off_req was high", value, request, acknowledge));
+        end
+        if (request > status_armed_cycle && acknowledge < rail_drop_cycle && value[4] == value[3]) begin
+          bench_fail($sformatf("STATUS 0x%08x: armed0 and frame_active equal while the left frame starts", value));
+        end
+      end
+      flags_read = !flags_read;
+    end
+    poll_done = 1'b1;
+  endtask
+
+  task automatic meeting_status_reads(frame_record base);
+    frame_record frame;
+    frame_record stray;
+    open_case("status_read");
+    configure(base);
+    stray_cycles.delete();
+    status_armed_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    status_abort_cycle = -1;
+    rail_drop_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    poll_stop = 1'b0;
+    poll_done = 1'b0;
+    fork
+      status_poller();
+    join_none
+
+    // A stray beat with the slices off, a power-up, and two stray beats with them on
+    wait_cycles(150);
+    stray = stray_beats(1, 1'b0);
+    send_frame(stray, 1'b0);
+    wait_input(stray);
+    stray_cycles.push_back(stray.first_cycle);
+    power_up();
+    for (int count = 0; count < 2; count++) begin
+      wait_cycles(97 + 61 * count);
+      stray = stray_beats(1, 1'b0);
+      send_frame(stray, 1'b0);
+      wait_input(stray);
+      stray_cycles.push_back(stray.first_cycle);
+    end
+
+    // The left frame armed and started, then aborted
+    start(1'b0);
+    status_armed_cycle = reg_ack_cycle;
+    wait_cycles(83);
+    frame = clone_frame(base, "status_read");
+    frame.abortable = 1'b1;
+    send_frame(frame, 1'b1);
+    wait_line(frame, 1);
+    fault_abort("status_read");
+    status_abort_cycle = rail_off_rise_cycle;
+    flush_frame(frame, 0);
+    wait_power_state(STATE_ON, 20000.0);
+    wait_input(frame);
+    wait_cycles(300);
+    poll_stop = 1'b1;
+    while (!poll_done) @(posedge clk_reg);
+    $display("note: status_read: %0d reads, power states %b seen (5 to 0)", poll_reads,
+             {poll_states[5], poll_states[4], poll_states[3], poll_states[2], poll_states[1], poll_states[0]});
+    close_aborted();
+    rail_drop_cycle = -1;
+    clear_flags(32'h7, "status_read");
+  endtask
+
+  // A frame of the same rates as another, with its own pixels
+  function automatic frame_record frame_like(frame_record source, bit [31:0] gaze, bit [31:0] band, string owner);
+    fru_model    model;
+    frame_record record;
+    model = new(1, source.eye);
+    model.set_gaze_word(gaze);
+    model.set_band_word(band);
+    model.map_nibble = source.model.map_nibble;
+    for (int phase = 0; phase < 4; phase++) model.set_coef_word(phase, source.model.coef_word(phase));
+    model.prepare();
+    record = build_frame(model, FILL_RANDOM, 8, 1'b0, band);
+    record.owner = owner;
+    return record;
+  endfunction
+
+  // Whole frames: a core reset with the display held, arms and starts of frame
+  // after it, map and START writes during frames, and drains that end at a
+  // time-out or a rail fall
+  task automatic meeting_frames(frame_record base, int ctrl_latency);
+    frame_record first;
+    frame_record held;
+    frame_record right;
+    frame_record second;
+    frame_record last;
+    bit [31:0]   flags;
+    bit [31:0]   gaze;
+    bit [31:0]   band;
+    bit          seen;
+    int          middle;
+
+    // rst_core_n with a display beat waiting and the right eye armed
+    open_case("ready_reset");
+    right = meeting_frame(1'b1, 32'h0020_0900, 32'h0000_0204, "rail_tie");
+    first = clone_frame(base, "ready_reset");
+    configure(base);
+    power_up();
+    start(1'b0);
+    send_frame(first, 1'b1);
+    configure(right);
+    start(1'b1);
+    wait_line(first, 2);
+    hold_display("ready_reset");
+    reg_expect(ADDR_STATUS, 32'h20, 32'h20, "ready_reset: right eye armed before the reset");
+    off_edge();
+    fork
+      pulse_reset(1'b1, 1'b0, RESET_NS);
+      begin
+        @(posedge clk_core);
+        @(posedge clk_core);
+        #0.01;
+        if (disp_valid !== 1'b0) bench_fail($sformatf("disp_valid %b two clk_core edges after rst_core_n fell", disp_valid));
+        while (rst_core_n !== 1'b1) begin
+          @(posedge clk_core);
+          #0.01;
+          if (disp_valid !== 1'b0) bench_fail($sformatf("disp_valid %b during rst_core_n", disp_valid));
+        end
+      end
+    join
+
+    // The beat that waited is lost, and with it the rest of the frame
+    remove_display(first);
+    ready_beats = -1;
+    flush_frame(first, 0);
+    wait_cycles(3);
+    if (rail_off_req !== 1'b1) bench_fail("rail_off_req low after rst_core_n", "reset_armed");
+    wait_input(first);
+    wait_cycles(600);
+
+    open_case("reset_armed");
+    reg_expect(ADDR_STATUS, 32'd0, 32'h38, "reset_armed: no arm and no frame after rst_core_n");
+    clear_flags(32'h7, "reset_armed");
+
+    // The right eye is armed first, and the left frame waits for its own START
+    configure(right);
+    start(1'b1);
+    held = meeting_frame(1'b0, 32'h0010_0500, 32'h0000_0103, "sof_unarmed");
+    middle = held.stream.size() / 2;
+    held.stream[middle].user[2] = 1'b1;
+    configure(held);
+    power_up();
+    send_frame(held, 1'b1);
+    send_frame(right, 1'b1);
+    open_case("sof_unarmed");
+    wait_cycles(1500);
+    if (held.accepted > 2) bench_fail($sformatf("%0d beats taken of a frame whose eye is not armed", held.accepted));
+    $display("note: sof_unarmed: %0d beats taken before the START", held.accepted);
+    reg_expect(ADDR_STATUS, 32'h20, 32'h30, "sof_unarmed: right armed, left not, with the left start of frame waiting");
+    start(1'b0);
+
+    // START of the left eye during its own frame's input arms the next left frame
+    open_case("start_in_frame");
+    wait_accepted(held, held.beats * 2 / 5);
+    gaze = 32'h0030_0C40;
+    band = 32'h0000_0305;
+    reg_write(ADDR_GAZE0, gaze);
+    reg_write(ADDR_BAND, band);
+    start(1'b0);
+    reg_expect(ADDR_STATUS, 32'h30, 32'h30, "start_in_frame: both eyes armed during the left frame's input");
+    second = frame_like(held, gaze, band, "start_in_frame");
+
+    // The left map rewritten with the same rates while one left frame arrives and the next is armed
+    open_case("map_armed");
+    if (held.input_done) bench_fail("the left frame's input ended before the map write");
+    take_map_lock();
+    reg_write(ADDR_MAP_PTR, 32'd0);
+    for (int word = 0; word < 4; word++) begin
+      bit [63:0] value;
+      value = same_rates_word(held.model.map_word(word));
+      reg_write(ADDR_MAP_DATA, value[31:0]);
+      reg_write(ADDR_MAP_DATA, value[63:32]);
+      map_shadow[0][word] = value;
+    end
+    map_lock = 1'b0;
+    if (held.input_done) $display("note: map_armed: the left frame's input ended during the map write");
+    wait_output(held);
+
+    open_case("sof_flag_mid");
+    if (!held.output_done || held.errors != 0) begin
+      bench_fail($sformatf("the frame with fab_tuser[2] on a middle beat: %0d wrong beats, %s", held.errors,
+                           held.output_done ? "ended" : "did not end"));
+    end
+    expect_flags(32'd0, "sof_flag_mid: fab_tuser[2] on a middle beat");
+
+    // A drain that ends as the rail falls
+    open_case("rail_tie");
+    wait_accepted(right, right.beats / 4);
+    reg_write(ADDR_CTRL, 32'd0);
+    ready_beats = 64 * LINE_BEATS - (LINE_BEATS * right.line + right.beat) - 1;
+    wait_display_held(1'b0);
+    hold_display("rail_tie");
+    @(posedge clk_core);
+    #0.3;
+    rail_drop();
+    ready_beats = 1;
+    wait_rail_off(1'b1, 60, "rail_tie", seen);
+    wait_cycles(20);
+    reg_read(ADDR_FLAGS, flags);
+    if (!right.output_done) bench_fail("rail_tie: last display beat not taken");
+    $display("note: rail_tie: rail fell at cycle %0d, last beat taken at %0d, rail_off_req at %0d, aborted %b",
+             rail_drop_cycle, right.output_done_cycle, rail_off_rise_cycle, flags[0]);
+    if (!flags[0] && right.output_done_cycle >= rail_drop_cycle + 5) begin
+      bench_fail("rail_tie: the rail fell well before the drain ended, and no abort");
+    end
+    rail_fault = 1'b0;
+    reg_expect(ADDR_STATUS, 32'h10, 32'h1F, "rail_tie: off, left frame still armed");
+    clear_flags(32'h7, "rail_tie");
+
+    // fov_enable cleared in a frame and set again in the drain, with the next start of frame waiting
+    open_case("drain_frame");
+    ready_beats = -1;
+    power_up();
+    send_frame(second, 1'b1);
+    last = meeting_frame(1'b1, 32'h0008_0400, 32'h0000_0204, "sof_off");
+    configure(last);
+    start(1'b1);
+    wait_accepted(second, second.beats / 3);
+    rail_fall_ns = 1500.0;
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_expect(ADDR_STATUS, 32'd5, 32'h7, "drain_frame: draining");
+    send_frame(last, 1'b1);
+    fork
+      begin
+        bit early;
+        bit taken;
+        early = 1'b0;
+        taken = 1'b0;
+        while (!(second.output_done && rail_good_rise_cycle > second.output_done_cycle)) begin
+          @(posedge clk_core);
+          if (!second.output_done && rail_off_req === 1'b1 && !early) begin
+            bench_fail("rail_off_req rose before the frame's last display beat", "drain_frame");
+            early = 1'b1;
+          end
+          if (last.accepted > 2 && !taken) begin
+            bench_fail($sformatf("%0d beats of the next frame taken before the power-up", last.accepted), "sof_off");
+            taken = 1'b1;
+          end
+        end
+      end
+    join_none
+    ready_beats = 0;
+    wait_cycles(3000);
+    reg_expect(ADDR_STATUS, 32'd5, 32'h7, "drain_frame: waiting for the display");
+    ready_beats = -1;
+
+    open_case("enable_in_drain");
+    reg_write(ADDR_CTRL, 32'd1);
+    reg_expect(ADDR_STATUS, 32'd5, 32'h7, "enable_in_drain: the drain goes on");
+    wait_output(second);
+    if (held.errors != 0 || second.errors != 0 || !second.output_done) begin
+      bench_fail($sformatf("frames around the map write: %0d and %0d wrong beats", held.errors, second.errors), "map_armed");
+    end
+    for (int word = 0; word < 4; word++) begin
+      bit [63:0] value;
+      read_map_word(1'b0, word, value);
+      if (value !== map_shadow[0][word]) begin
+        bench_fail($sformatf("left word %0d reads 0x%016x, written 0x%016x", word, value, map_shadow[0][word]), "map_armed");
+      end
+    end
+    case_name = "drain_frame";
+    wait_rail_off(1'b1, 400, "drain_frame: slices off after the last display beat", seen);
+    case_name = "enable_in_drain";
+    wait_cycles(300);
+    if (rail_good !== 1'b1) bench_fail("rail_good fell early; the fall wait was not seen");
+    reg_expect(ADDR_STATUS, 32'd1, 32'h7, "enable_in_drain: waiting for rail_good low");
+    $display("note: sof_off: %0d beats of the next frame taken with the slices off", last.accepted);
+    wait_power_state(STATE_ON, 20000.0);
+    rail_fall_ns = 60.0;
+
+    // The drain of the next frame ends as its time-out runs out
+    open_case("timeout_tie");
+    wait_accepted(last, last.beats / 10);
+    reg_write(ADDR_DRAIN, 32'h00FF_FFFF);
+    reg_write(ADDR_CTRL, 32'd0);
+    begin
+      longint drain_request;
+      longint drain_acknowledge;
+      longint target;
+      int     value;
+      drain_request = reg_request_cycle;
+      drain_acknowledge = reg_ack_cycle;
+      ready_beats = 64 * LINE_BEATS - (LINE_BEATS * last.line + last.beat) - 1;
+      wait_display_held(1'b0);
+      hold_display("timeout_tie");
+      target = cycle + 160;
+      value = int'(target - (drain_request + ctrl_latency - 3));
+      reg_write(ADDR_DRAIN, 32'(value));
+      while (cycle < target - 2) @(posedge clk_core);
+      #0.1;
+      ready_beats = 1;
+      wait_rail_off(1'b1, 60, "timeout_tie", seen);
+      wait_cycles(20);
+      reg_read(ADDR_FLAGS, flags);
+      if (!last.output_done) bench_fail("timeout_tie: last display beat not taken");
+      $display("note: timeout_tie: drain began at cycles %0d to %0d, DRAIN %0d, last beat taken at %0d, aborted %b",
+               drain_request, drain_acknowledge, value, last.output_done_cycle, flags[0]);
+      if (flags[0] && last.output_done_cycle + 2 < drain_request + value) begin
+        bench_fail("timeout_tie: the drain ended well before its time-out, and aborted");
+      end
+      if (!flags[0] && last.output_done_cycle > drain_acknowledge + value + 3) begin
+        bench_fail("timeout_tie: the time-out ran out well before the drain ended, and no abort");
+      end
+    end
+    reg_expect(ADDR_STATUS, 32'd0, 32'h3F, "timeout_tie: off, no frame and no arm");
+    clear_flags(32'h7, "timeout_tie");
+  endtask
+
+  task automatic test_meeting();
+    frame_record base;
+    int          ctrl_latency;
+    bring_up(1'b0);
+    keep_going = 1'b1;
+    base = meeting_frame(1'b0, 32'h0028_0A00, 32'h0000_0103, "run");
+
+    meeting_staging();
+    meeting_flags();
+    meeting_rail_states(ctrl_latency);
+    meeting_write_at_abort();
+    restart();
+    meeting_drains(base);
+    meeting_sof_at_abort(base);
+    meeting_start_at_sof(base);
+    restart();
+    meeting_status_reads(base);
+    meeting_frames(base, ctrl_latency);
+    finish_meeting();
+  endtask
+
+  function automatic string report_cases();
+    string missed;
+    missed = "";
+    foreach (case_names[index]) begin
+      $display("CASE %-20s %s", case_names[index], (case_missed[index] == 0) ? "pass" : $sformatf("MISS (%0d)", case_missed[index]));
+      if (case_missed[index] != 0) missed = {missed, (missed == "") ? "" : " ", case_names[index]};
+    end
+    return missed;
+  endfunction
+
+  task automatic finish_meeting();
+    string missed;
+    case_name = "run";
+    repeat (200) @(posedge clk_core);
+    if (display_frames.size() != 0) bench_fail($sformatf("%0d frames still expected on the display", display_frames.size()));
+    if (fabric_queue.size() != 0) bench_fail($sformatf("%0d input beats never accepted", fabric_queue.size()));
+    missed = report_cases();
+    $display("note: %0d display beats checked over %0d core cycles", display_beats, cycle);
+    if (missed != "") begin
+      $display("BENCH FAIL meeting: %s", missed);
+      $error("meeting run: cases missed: %s", missed);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
   // Main
 
   initial begin
@@ -1657,6 +2820,10 @@ module fru_tb;
       run_pmic();
       begin
         #(watchdog_us * 1000.0);
+        if (keep_going) begin
+          void'(report_cases());
+          keep_going = 1'b0;
+        end
         bench_fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
       end
     join_none
@@ -1671,6 +2838,10 @@ module fru_tb;
       "errors": test_errors();
       "stress": test_stress();
       "rates": test_rates();
+      // A process of its own, so that the compiled main sequence does not grow with it
+      "meeting": fork
+        test_meeting();
+      join
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
   end
