@@ -240,7 +240,7 @@ check-floorplan-bad: $(fru_slice_PLACED_DEF)
 
 # Verification
 UNIT_TESTS = $(sort $(wildcard tests/unit/*/run.sh))
-BENCH_RUNS = workload:1 foveated:1 foveated:2 edges:1 power:1 abort:1 resets:1 resets:2 errors:1 stress:1 rates:38
+BENCH_RUNS = workload:1 foveated:1 foveated:2 edges:1 power:1 abort:1 resets:1 resets:2 errors:1 stress:1 rates:38 meeting:1
 
 .PHONY: unit selftest bench latency
 latency:

@@ -78,7 +78,8 @@
       "+test=resets +seed=2",
       "+test=errors +seed=1",
       "+test=stress +seed=1",
-      "+test=rates +seed=38"
+      "+test=rates +seed=38",
+      "+test=meeting +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
