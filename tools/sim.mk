@@ -2,7 +2,7 @@
 
 SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-SIM_RUNS = workload:1 foveated:1 foveated:2 edges:1 power:1 abort:1 resets:1 resets:2 errors:1 stress:1 rates:38
+SIM_RUNS = workload:1 foveated:1 foveated:2 edges:1 power:1 abort:1 resets:1 resets:2 errors:1 stress:1 rates:38 meeting:1
 
 # The kit's SRAM models OR a write into the old word; the bench runs on plain writes
 build/sim/kit/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
