@@ -499,8 +499,9 @@ Meeting points
 
 Where two requests can meet on one address or resource, the tables below give
 the outcome, or say that the order is free. The last column names the run of
-the top-level testbench that drives the case and checks its outcome, or says
-``none`` where a directed run is still to be written.
+the top-level testbench that drives the case and checks its outcome. The
+``meeting`` run drives every case that no other run does, one short directed
+sequence a case.
 
 Register accesses
 ~~~~~~~~~~~~~~~~~
@@ -537,19 +538,19 @@ Register accesses
      - The new value applies at once, against the cycles counted since the
        drain began. A value at or below that count aborts within 2
        ``clk_core`` cycles unless the drain ends first.
-     - none
+     - meeting
    * - A ``FLAGS`` bit set by the unit and cleared by the host
      - A set in the cycle of the clear wins (see Registers). A flag that is
        set between the host's read and its clear is cleared with the others,
        so the host writes back only the bits that it has read as 1.
-     - none
+     - meeting
    * - ``STATUS`` or ``FLAGS`` read while a field changes
      - The read returns every field as it stood at one ``clk_core`` edge
        during the access, and the ``STATUS`` copies agree with ``FLAGS`` at
        that edge. A later change shows in the next read, and a sticky flag is
        never missed.
-     - none (foveated reads ``STATUS`` during frames, but checks only fields
-       that stay put)
+     - meeting (foveated reads ``STATUS`` during frames, but checks only
+       fields that stay put)
 
 Maps and frames
 ~~~~~~~~~~~~~~~
@@ -569,7 +570,7 @@ Maps and frames
        in progress
      - The order is free. Each word is read when its tile row comes up, so
        the frame may see some new words and some old ones.
-     - none
+     - meeting
    * - A map write of one eye once its frame's input has ended
      - Not seen by that frame. Seen by the eye's next frame if written before
        that frame's ``START``.
@@ -586,7 +587,7 @@ Maps and frames
        stores bits 31:0 from the last half-0 write, whichever word or eye it
        was for. A ``MAP_DATA`` read in between leaves the staging register
        as it is.
-     - none
+     - meeting
    * - ``START`` of an eye that is armed
      - Ignored. The arm keeps the settings of the first ``START``.
      - errors
@@ -594,13 +595,13 @@ Maps and frames
      - That frame's arm was used up by its start-of-frame beat, so the
        ``START`` arms the eye's next frame, with the settings of this moment.
        Eyes alternate, so that frame comes after the other eye's next one.
-     - rates (after the frame's input has ended); none during its input
+     - rates (after the frame's input has ended); meeting during its input
    * - ``START`` of an eye in the cycle in which its start-of-frame beat is
        accepted
      - The arm is still set in that cycle, so the ``START`` is ignored. A
        ``START`` written after ``STATUS`` has shown the eye's armed bit at 0
        always arms.
-     - none
+     - meeting
    * - ``START`` while the slices are off, starting or draining
      - The eye is armed. Its frame is admitted once the unit is in state 4.
      - foveated (both eyes armed before the first power-up)
@@ -610,16 +611,16 @@ Maps and frames
        after it, and holds ``fab_tready`` low until the frame is admitted. No
        beat is discarded.
      - workload (the right frame's first beat follows the left frame's last
-       at once), data only; none for an unarmed eye or slices that are off
+       at once), data only; meeting for an unarmed eye or slices that are off
    * - A beat with ``fab_tuser[2]`` set while a frame's input is in progress
      - ``fab_tuser[2]`` is looked at only while no frame's input is in
        progress. Here the beat is a beat of the frame in progress and counts
        against its strip.
-     - none
+     - meeting
    * - A start-of-frame beat accepted in the cycle of an abort
      - The beat belongs to the aborted frame and uses up its eye's arm. The
        frame is dropped, and ``STATUS`` shows the eye not armed.
-     - none
+     - meeting
 
 Power and rail
 ~~~~~~~~~~~~~~
@@ -636,7 +637,7 @@ Power and rail
        later frame is admitted, and the slices power down once the frame's
        last display beat is taken and every slice is idle. A later
        start-of-frame beat waits in the port until the next power-up.
-     - none (abort clears it only with the fabric stopped, so the drain
+     - meeting (abort clears it only with the fabric stopped, so the drain
        times out)
    * - ``fov_enable`` cleared while an eye is armed and its frame's set-up
        has been sent, but no beat of it taken
@@ -648,7 +649,7 @@ Power and rail
      - The drain goes on to state 0 and raises ``rail_off_req``. The unit then
        waits in state 1 for ``rail_good`` low, so the PMIC always completes
        one off-on cycle.
-     - none
+     - meeting
    * - ``fov_enable`` cleared while the slices start (state 3)
      - The start-up completes in state 5, and the slices then power down.
      - power
@@ -665,7 +666,7 @@ Power and rail
        synchronised ``rail_good`` falls
      - Against the time-out the drain ends normally, with no abort. Against
        ``rail_good`` the abort wins and ``FLAGS.aborted`` is set.
-     - none
+     - meeting
    * - ``rail_good`` falls in state 4 during a frame
      - Abort.
      - abort (once while a beat is presented, once while the fabric streams
@@ -673,16 +674,16 @@ Power and rail
    * - ``rail_good`` falls in state 3 or 5
      - Abort, and ``FLAGS.aborted`` is set even when no frame is in
        progress.
-     - none
+     - meeting
    * - A low pulse on ``rail_good`` in state 3, 4 or 5
      - A low level that lasts more than one ``clk_core`` period (740.7 ps)
        always aborts. A shorter one may or may not.
-     - none
+     - meeting
    * - A ``CTRL`` write or a ``FLAGS`` clear in the cycle of an abort
      - The abort takes the unit to state 0 first. ``fov_enable`` is then
        looked at in state 0, so the unit powers up again if it is set. A
        clear of ``aborted`` in that cycle loses to the set.
-     - none
+     - meeting
 
 Display
 ~~~~~~~
@@ -700,7 +701,7 @@ Display
        the drain began, the unit aborts. The beat on the port stays as it is,
        and the lines already complete in the output buffers leave when
        ``disp_ready`` rises, in any power state.
-     - none
+     - meeting
    * - ``disp_ready`` low across an abort
      - As above. The beat on the port stays, the complete lines leave when
        ``disp_ready`` rises, and the next frame's lines follow them after the
@@ -710,7 +711,7 @@ Display
    * - ``disp_ready`` low when ``rst_core_n`` falls
      - The port stops at once. ``disp_valid`` falls at one of the next two
        ``clk_core`` edges, and the waiting beat is lost.
-     - none
+     - meeting
 
 Resets in traffic
 ~~~~~~~~~~~~~~~~~
@@ -745,7 +746,7 @@ Resets in traffic
    * - ``rst_core_n`` while an eye is armed
      - The arm is cleared. The next frame is a left one, and needs a new
        ``START``.
-     - none
+     - meeting
    * - ``rst_core_n`` in a powered state
      - The slices are clamped within two ``clk_core`` edges. After the
        release ``rail_off_req`` is 1, and the next power-up waits for

@@ -992,6 +992,15 @@ unknown values. The sign-off command runs it too, at both levels.
        slice writes without a break and its decimator queue fills. The
        second left frame's map is written and armed once the first left
        frame's input has ended, while the right frame is still arriving.
+   * - ``meeting``
+     - 1
+     - One short directed sequence for each meeting point of the interface
+       that no other run drives (20 cases): register writes and reads that
+       meet a change, ``START`` against a frame's start-of-frame beat, map
+       writes against an armed frame, drains against time-outs and the
+       rail, ``disp_ready`` low across a drain and a core reset. A miss is
+       counted by case, so every case shows in the log, and fails the run
+       at its end.
 
 ``make unit`` runs the unit tests. The line-buffer arbiter, the hardest unit,
 came first with a stress test of random rates per tile column, run with the
