@@ -255,3 +255,13 @@ setup +6.0 ps and hold -8.2 ps by its own figures, against r31's +25.4 and
 only, so that the placement stays r31's; its first try stopped on a script
 error in the hook, and the second had not finished its ECO when this record
 was written. Neither is in the committed flow; r31 is the final layout.
+
+The bench after the whole runs
+------------------------------
+
+The bench's ``meeting`` run (one directed sequence for each of the 20
+meeting points of the interface that no other run drove) came after both
+whole runs. ``signoff run ... --only design,bench,coverage,mutants`` at both
+levels with it passed: the slice caught 27 of 30 mutants and 19 of 20 control
+ones, the top 26 of 30 and 19 of 20, with the top's control survivor 93
+again; coverage is unchanged (slice 100% and 99.4%, top 99.7% and 99.2%).

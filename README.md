@@ -56,6 +56,11 @@ r26 in `runs/r23_r27_closure.rst`, and the RTL freeze with the changes since
 in `runs/rtl_freeze.rst`. The top's own IR check, which stands in for the
 command's VDD_SW and VSS figures, is described in `power/README.rst`.
 
+The bench's `meeting` run, which drives every meeting point of the interface
+that no other run does, landed after both whole runs; the sign-off command's
+design, bench, coverage and mutant checks were run again with it at both
+levels and passed (slice 90% and 95% of mutants caught, top 86.7% and 95%).
+
 `make handoff` gathers the hand-off views of both levels from these final
 layouts and sign-off runs (48 files, 626 MB, slice r17 and top r31; every
 check passed). Release 1.0 has not been made.
