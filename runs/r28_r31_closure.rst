@@ -251,10 +251,31 @@ r32 kept every input's buffer from repair from the placement on, and gave
 each SRAM clock pin a BUFx8 of its own, fed from the net that feeds its
 nearest leaf. The placement then came out different, and the ECO ended at
 setup +6.0 ps and hold -8.2 ps by its own figures, against r31's +25.4 and
-+22.0, so r32 was not carried on. r33 takes the same two fixes after the tree
-only, so that the placement stays r31's; its first try stopped on a script
-error in the hook, and the second had not finished its ECO when this record
-was written. Neither is in the committed flow; r31 is the final layout.
++22.0, so r32 was not carried on.
+
+r33 makes the same two changes in the top's hook after the tree only, so
+that the placement and the tree stay r31's (latency 652.4 to 690.0 ps, skew
+37.5 ps, the same to the picosecond). The hook found ``fab_tvalid`` already
+without its buffer there and gave it one again, kept from later repairs; its
+first try stopped on a bracket in the hook. The ECO ended at setup +21.5 ps and
+hold +19.8 ps by its own figures. The largest register clock slew at the slow
+corner, by the layout tool's timer on r33's extraction, is 48.1 ps (130 ps in
+r31). A partial sign-off (``--only slack,clocks,electrical``) had written its
+timing reports when this record was made:
+
+=========  ========  =========
+corner     setup     hold
+=========  ========  =========
+SS         +26.3 ps  +50.2 ps
+TT         +126.2   +27.7 ps
+FF         +171.1   +10.3 ps
+=========  ========  =========
+
+Its clocks and electrical verdicts had not come out, and no whole sign-off ran
+on r33, so r33 is not the final layout and its hook is not in the committed
+flow. It is the fix to carry into the next layout: in the top's post-tree hook,
+an own BUFx8 for each SRAM clock pin beside its nearest leaf, and
+``set_dont_touch`` on each input's buffer (or a new one at the pin).
 
 The bench after the whole runs
 ------------------------------

@@ -29,3 +29,4 @@ r29,fru_top,route,34a9df0,,-73.3,,10.7,,0,,,,trunk figures and rule, fabric entr
 r30,fru_top,route,34a9df0,b36e7d3,9.6,0.0,5.6,,0,156621,,,no inferred gates, tree balanced to the slice pins, trunk rule; ECO aims at 25 ps; own timing of the final extraction
 r31,fru_top,route,34a9df0,ea51358,35.6,0.0,4.4,,0,,,20.4,r30 with the tree's skew bound at 30 ps and the ECO's hold aim at 22 ps; the final layout; slack from the sign-off command's timing (func and slice_off)
 r32,fru_top,route,34a9df0,,6.0,0.0,-8.2,,0,,,,input buffers kept from placement on and SRAM clock pins on buffers of their own; placement changed; ECO estimate; not carried on
+r33,fru_top,route,34a9df0,,26.3,0.0,10.3,,0,,,,r31's flow with SRAM clock pins on buffers of their own and the input buffers kept after the tree; partial sign-off timing; clocks and electrical verdicts not reached; not landed
