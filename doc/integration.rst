@@ -461,8 +461,8 @@ What was not checked
 --------------------
 
 The top is not signed off. Run r31's sign-off meets setup, hold and the DRC
-deck, and fails on ``fab_tvalid``, whose input buffer a repair took out after
-the clock tree, so the port meets logic directly. 35 register clock pins
+deck, and fails on ``fab_tvalid``, whose input buffer a repair in placement
+took out, so the port meets logic directly. 35 register clock pins
 behind one leaf that also carries an SRAM's clock have up to 86.7 ps of slew
 at TT (limit 60), and the command's own drop on VDD_SW and VSS, for which the
 own check above stands in, is open. Flat timing across both levels meets

@@ -219,7 +219,7 @@ Setup (+35.6 ps at the slow corner), hold (+4.4 ps at the fast corner) and the
 deck's rules are met, so two of the three failures are the stale pending rows
 of r26's misses, now removed. Three misses are real:
 
-- ``fab_tvalid``'s input buffer was taken out by a repair after the tree, as
+- ``fab_tvalid``'s input buffer was taken out by a repair in placement, as
   in run r22; the placement hook keeps only the buffers it inserts itself.
 - 35 register clock pins have up to 86.7 ps of slew at the typical corner. Its
   leaf, ``clkbuf_leaf_44_clk_core``, a BUFx4, drives twelve registers and

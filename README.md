@@ -46,7 +46,7 @@ the power sources of the new top grid.
 
 The top is not signed off. Its whole sign-off on run r31 meets setup, hold
 and the DRC deck, and fails on one port, `fab_tvalid`, whose input buffer a
-repair took out after the clock tree. Clock slew at 35 register pins behind
+repair in placement took out. Clock slew at 35 register pins behind
 one leaf that also carries an SRAM's clock, and the command's IR figures on
 VDD_SW and VSS, which take each slice's current at its strap middles, are
 open, each listed with its figure and cause in `signoff/pending`. The project's
