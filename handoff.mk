@@ -5,7 +5,7 @@
 HANDOFF_LAYOUTS ?= build
 HANDOFF_SIGNOFF ?= $(HANDOFF_LAYOUTS)/signoff
 HANDOFF_RUN_SLICE ?= r17
-HANDOFF_RUN_TOP ?= r31
+HANDOFF_RUN_TOP ?= r34
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
 
