@@ -1042,7 +1042,10 @@ control survivor was 110 instead of 93. The bench sees only the top's ports,
 and none of r26's five survivors changes anything there that the interface
 specifies. Each was run against the command's own mutated netlist in all
 eleven bench runs; for 22, 23, 26 and 93 the ports matched the design cycle
-for cycle. Survivor 110 has not been given that treatment.
+for cycle. We gave 110 the same treatment on r31's mutated netlist in all
+twelve runs of the present bench, the meeting run included. Its port traces
+matched the unmutated netlist's in every run, 1,561,355 ``clk_core`` cycles
+in all.
 
 .. list-table::
    :header-rows: 1
@@ -1076,9 +1079,20 @@ for cycle. Survivor 110 has not been given that treatment.
        never joined, so its east halo store is never written or read.
    * - control 110, ``!stage_valid && dec_empty`` held at 1 in slice 3's
        ``writer_idle``
-     - Not analysed. An earlier run's survivor on the same expression (run
-       r22) was argued to change only when a drain may end early with
-       nothing in progress; no run or trace has shown that for this one.
+     - The flag then ignores a staged word and the decimator queue. The gate
+       on a first-row descriptor also needs ``frame_idle``, which rises only
+       after the previous frame's last line. That line reads the frame's
+       last row, and a row is counted only once its last coarser write has
+       left the queue. The descriptor is queued ahead of its own frame's
+       beats, so the writer is empty whenever it reaches the gate. The
+       mutant does change the slice's ``idle`` while a frame's first rows
+       are written before its first line starts, but that frame is active
+       by then, and the sequencer reads ``idle`` only in a drain with no
+       frame active. A probe that computed the mutated flag beside the real
+       one on the RTL, in the same twelve runs, saw slice 3's ``idle``
+       differ in 49 cycles (``foveated`` seeds 1 and 2), all in state 4
+       with ``frame_active`` set. No slice had a first-row descriptor
+       waiting at the gate while its writer was busy.
 
 Measured
 --------
