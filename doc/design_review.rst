@@ -389,12 +389,12 @@ then shown by a run.
        slew at the typical corner (limit 60) at the end of a long wire from a
        leaf (run r26).
      - low
-     - Not closed. The new tree's own figure is 44.9 ps at the slow corner,
-       but the step after the tree hangs each SRAM clock pin on the nearest
-       leaf, and in run r31 a BUFx4 leaf with twelve registers and an SRAM's
-       pin gave 35 pins up to 86.7 ps at the typical corner. An own buffer
-       for each SRAM clock pin is the fix; it is not in the final layout.
-     - sign-off clocks on run r31 (open)
+     - Each SRAM clock pin of the top gets a BUFx8 of its own after the tree,
+       fed from the net that feeds its nearest register leaf, so no leaf
+       drives registers and an SRAM together (``flow/fru_top/post_cts.tcl``).
+       The placement and the tree stay r31's. Worst register clock slew at
+       TT 33.0 ps in run r34 (86.7 ps in r31).
+     - sign-off clocks on runs r33 and r34
    * - C6
      - The sign-off command's IR figures at the slices (``tool:`` rows on
        VDD_SW and VSS) had to be shown still true with the new grid.
@@ -424,5 +424,17 @@ then shown by a run.
        each on CPUs of its own, the checks of a level as soon as it is
        placed or routed; no step was dropped. A clean clone at 7 threads of
        a busy machine took 52.5 minutes (the serial run about 66 under the
-       same load).
+       same load), and the CI of commit ba19220, with every CPU, 54.8
+       minutes. The aim of 30 minutes is not met.
      - ``.ci/run`` with a failing step seen to fail; the CI of each landing
+   * - C9
+     - ``fab_tvalid`` met logic with no input buffer in run r31's sign-off: a
+       repair in placement removed the buffer that the flow puts on each
+       input, as in run r22.
+     - low
+     - After the tree, each input's single buffer is set dont-touch, and an
+       input that meets anything else gets a new buffer at its pin
+       (``fab_tvalid`` in run r34). Keeping the buffers from placement on
+       changed the placement and cost the ECO 20 ps of setup and 30 ps of
+       hold (run r32).
+     - sign-off electrical on runs r33 and r34

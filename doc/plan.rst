@@ -751,7 +751,10 @@ port registers' mean and missed hold from ``disp_ready`` at the fast corner
 (runs/r28_r31_closure.rst). Hand-built trunks
 (``make trunk-trial``, run r18) came out later than the builder's tree in
 every form that was tried, since the builder then still balanced the top to
-the slice registers.
+the slice registers. Run r34, the released layout, keeps r31's placement and
+tree and gives each SRAM clock pin a BUFx8 of its own after the tree, fed
+from the net of the nearest register leaf, which took the worst register
+clock slew at TT from 86.7 to 33.0 ps (runs/release_1_0.rst).
 
 ``clk_reg`` has a small tree in the west end (latency about 300 ps, skew
 under 10 ps). In shift mode both clocks run from the tester at 100 MHz through
@@ -1097,28 +1100,29 @@ in all.
 Measured
 --------
 
-Figures from the final layouts (slice run r17, top run r26), their whole
-sign-off runs, the own checks and the bench's workload run on the RTL.
+Figures from the final layouts (slice run r17, top run r34), their whole
+sign-off runs in the release run (the top's unfinished; two figures from
+run r33, the same layout), the own checks and the bench's workload run
+on the RTL.
 
-===============================  ==========  ==============  ==============
+===============================  ==========  ==============  ==================
 figure                           target      slice           top
-===============================  ==========  ==============  ==============
-synthesized cells                60k / 30k   53,148          20,062
-placed cells (final)                         62,517          44,709
+===============================  ==========  ==============  ==================
+synthesized cells                60k / 30k   53,148          23,627
+placed cells (final)                         62,517          51,018
 utilisation                      63%         63.38%          --
 die (um)                         6:1 strip   251.6 x 138.2   1,214.5 x 218.2
-setup WNS, func, slow (ps)       >= 0        +19.2           -28.0
-hold WNS, fast (ps)              >= 0        +2.9            +3.2
-port register spread (ps)        <= 37       21.5            passes
-clock slew at TT (ps)            <= 60       45.5            62.95 (1 pin)
-SLVT share                       <= 32%      9.9%            28.1%
-IR drop, own share               0.6 / 1.8%  0.51%           VDD_SW 1.69%,
-                                                             VSS 1.40%,
-                                                             VDD 1.27% (own
+setup WNS, func, slow (ps)       >= 0        +19.2           +26.3
+hold WNS, fast (ps)              >= 0        +2.9            +10.3
+port register spread (ps)        <= 37       21.5            18.1 (r33)
+clock slew at TT (ps)            <= 60       45.5            33.0 (r33)
+SLVT share                       <= 32%      9.9%            23.2%
+IR drop, own share               0.6 / 1.8%  0.51%           VDD_SW 1.10%,
+                                                             VSS 1.02%,
+                                                             VDD 1.06% (own
                                                              check)
 write latency (cycles)           <= 6        6 (RTL)         6 (RTL)
 pixels_per_kcycle                >= 6,214    7,301 (RTL)     7,301 (RTL)
-workload power (mW)                          96.7            483.6 (all)
-sign-off                         PASS        PASS            FAIL (DRC);
-                                                             open
-===============================  ==========  ==============  ==============
+workload power (mW)                          96.7            488.4 (r31, all)
+sign-off                         PASS        PASS            not reached
+===============================  ==========  ==============  ==================

@@ -277,6 +277,13 @@ flow. It is the fix to carry into the next layout: in the top's post-tree hook,
 an own BUFx8 for each SRAM clock pin beside its nearest leaf, and
 ``set_dont_touch`` on each input's buffer (or a new one at the pin).
 
+The hook then went into the committed flow (commit a3b2608). A later run of
+``--only clocks,electrical`` on r33 passed every item: the worst register
+clock slew at TT is 33.0 ps (86.7 ps in r31), the port registers sit within
+17.5 ps of their mean, and ``fab_tvalid`` has its buffer. The release run
+rebuilt the top from a clean checkout as run r34, byte for byte equal to r33
+(runs/release_1_0.rst).
+
 The bench after the whole runs
 ------------------------------
 

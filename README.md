@@ -9,7 +9,15 @@ pixels a clock to the display pipe. Four identical hardened slices
 (`fru_slice`, one per column strip) sit on the switchable rail VDD_SW inside
 the top (`fru_top`) on VDD, in ASAP7 at 1.35 GHz.
 
-![fru_top routed, run r31](doc/images/fru_top.png)
+![fru_top routed, run r34](doc/images/fru_top.png)
+
+## Release 1.0
+
+Release 1.0 is not complete, and the design is not signed off. The release
+run rebuilt both levels from a clean checkout of commit 71b0ec8 (the slice's
+layout as run r17, the top's as run r34) and signed off the slice, but the
+top's whole sign-off had not ended at the close of the session, and the
+slice's `--release` run failed its `rtl` check (`runs/release_1_0.rst`).
 
 ## Targets and results
 
@@ -19,51 +27,44 @@ Each figure names the run that made it. Layout runs are listed in
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 740.7 ps at SS, 5% OCV, extracted | setup +19.2 ps (SS), hold +2.9 ps (FF) | r17, sign-off |
-| core clock, top | 740.7 ps at SS, 5% OCV, extracted | setup +35.6 ps (SS), hold +4.4 ps (FF), in every mode | r31, sign-off |
-| clock slew at the registers (ASAP7) | at most 60 ps at TT | slice 45.5 ps; top 86.7 ps at 35 pins of 6,115 behind one leaf with an SRAM on it (open) | r17, r31, sign-off |
-| port registers about their clock's mean | within 5% of the period (37.0 ps) | slice 21.5 ps; top 35.2 ps | r17, r31, sign-off |
+| core clock, top | 740.7 ps at SS, 5% OCV, extracted | setup +26.3 ps (SS), hold +10.3 ps (FF), in every mode | r34, sign-off |
+| clock slew at the registers (ASAP7) | at most 60 ps at TT | slice 45.5 ps; top 33.0 ps | r17, r33 (the same layout as r34), sign-off |
+| port registers about their clock's mean | within 5% of the period (37.0 ps) | slice 21.5 ps; top 18.1 ps | r17, r33 (the same layout), sign-off |
 | throughput, peak workload | at least 6,214 pixels per 1000 cycles | 7,301 | bench `workload`, RTL |
 | fabric port to farthest line-buffer write | at most 6 cycles | 6 | `tests/latency/run.sh`, RTL |
 | slice utilisation | 63% | 63.38% in the final layout | r17, `make check-targets` |
-| channels between slices | at most 12 um | 11.98 um | r31, `make check-targets` |
-| SLVT share | at most 32% of cells | slice 9.9%, top 22.3% | r17, r31, `make check-targets` |
-| die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r31, r17 |
+| channels between slices | at most 12 um | 11.98 um | r34, `make check-targets` |
+| SLVT share | at most 32% of cells | slice 9.9%, top 23.2% | r17, r34, `make check-targets` |
+| die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r34, r17 |
 | static IR drop, slice share | 0.6% | 0.51% (fed at the top's strap landings) | r17, sign-off |
-| static IR drop, top | 1.8% | own check: VDD_SW 1.10%, VSS 1.02%, VDD 1.13%; sign-off command: VDD passes, VDD_SW 4.40% and VSS 4.04% at the slices' strap middles (open, `tool:`) | r31, `make ir-slices`, sign-off |
-| static IR drop, both levels at 1.25 times the power | 3% | VDD_SW 2.02%, VSS 1.88%, VDD 1.28% | r17, r31, `make check-ir-sum` |
-| scan shift through every chain | all chains | 8 chains of 8,158 to 8,233 cells at the top, 8 of 1,851 in the slice | r31, r17, `make scan-shift` |
-| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes | r31, `make power-off` |
-| flat timing across the hierarchy | met | setup +13.7 ps (inside a slice; into the slices +28.5 ps), hold +11.3 ps | r31, `make flat-timing` |
-| line and branch coverage | at least 90% | slice 100% / 99.4%; top 99.7% / 99.2% | r17, r31, sign-off `coverage` |
-| DRC | no class of error beyond a stock block's | clean at both levels | r17, r31, sign-off |
-| sign-off at both levels | SIGNOFF PASS | slice PASS (r17 layout, run again on the final RTL and the new power sources); top FAIL: `fab_tvalid` without its input buffer, with clock slew and the command's IR at the slices open, see `signoff/pending` | r17, r31 |
+| static IR drop, top | 1.8% | own check: VDD_SW 1.10%, VSS 1.02%, VDD 1.06%; sign-off command: VDD_SW 4.40% and VSS 4.04% at the slices' strap middles (open, `tool:`) | r34, `make ir-slices`, sign-off |
+| static IR drop, both levels at 1.25 times the power | 3% | VDD_SW 2.02%, VSS 1.88%, VDD 1.28% (not run on r34) | r17, r31, `make check-ir-sum` |
+| scan shift through every chain | all chains | 8 chains of 8,158 to 8,233 cells at the top, 8 of 1,851 in the slice | r34, r17, `make scan-shift` |
+| power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes | r34, `make power-off` |
+| flat timing across the hierarchy | met | setup +13.7 ps (inside a slice; into the slices +33.5 ps), hold +13.4 ps | r34, `make flat-timing` |
+| line and branch coverage | at least 90% | slice 100% / 99.4%; top 99.7% / 99.2% | r17, partial sign-off with the `meeting` run; passes on r34 |
+| DRC | no class of error beyond a stock block's | clean at both levels; r34's DRC had not ended | r17, r31, sign-off |
+| sign-off at both levels | SIGNOFF PASS | slice PASS; top not reached: r34's whole run had passed 23 checks, with IR open on the `tool:` rows and DRC and mutants not ended, when the session closed | r17, r34 |
 
 ## Status
 
-The slice is signed off. `signoff run signoff/fru_slice.toml` gave SIGNOFF
-PASS on its final layout, run r17, and again on the final RTL and bench with
-the power sources of the new top grid.
+The slice is signed off: `signoff run signoff/fru_slice.toml` gave SIGNOFF
+PASS on run r17 in the release run, from a clean checkout whose flow
+reproduced r17 byte for byte.
 
-The top is not signed off. Its whole sign-off on run r31 meets setup, hold
-and the DRC deck, and fails on one port, `fab_tvalid`, whose input buffer a
-repair in placement took out. Clock slew at 35 register pins behind
-one leaf that also carries an SRAM's clock, and the command's IR figures on
-VDD_SW and VSS, which take each slice's current at its strap middles, are
-open, each listed with its figure and cause in `signoff/pending`. The project's
-own checks pass on r31. The records are in `runs/`: the layout runs from the
-new grid to the final layout in `runs/r28_r31_closure.rst`, the closure of run
-r26 in `runs/r23_r27_closure.rst`, and the RTL freeze with the changes since
-in `runs/rtl_freeze.rst`. The top's own IR check, which stands in for the
-command's VDD_SW and VSS figures, is described in `power/README.rst`.
+The top is not signed off. Its layout, run r34, is run r31 with each SRAM
+clock pin on a buffer of its own and `fab_tvalid` buffered again after the
+clock tree. The release run's whole sign-off of r34 had passed 23 checks
+(slack, clocks and electrical among them) and had found the command's IR on
+VDD_SW and VSS still open at the slices' strap middles, for which the own
+check stands in; its DRC and mutant checks had not ended when the session
+closed, so r34 has no verdict. The own checks that ran on r34 pass. The records are in `runs/`:
+the release run in `runs/release_1_0.rst`, the runs from the new grid to r33
+in `runs/r28_r31_closure.rst`, earlier closure runs in
+`runs/r23_r27_closure.rst`, and the RTL freeze in `runs/rtl_freeze.rst`.
 
-The bench's `meeting` run, which drives every meeting point of the interface
-that no other run does, landed after both whole runs; the sign-off command's
-design, bench, coverage and mutant checks were run again with it at both
-levels and passed (slice 90% and 95% of mutants caught, top 86.7% and 95%).
-
-`make handoff` gathers the hand-off views of both levels from these final
-layouts and sign-off runs (48 files, 626 MB, slice r17 and top r31; every
-check passed). Release 1.0 has not been made.
+`make handoff` has not been run on r34. Its last run gathered the views of
+r17 and r31.
 
 ## Build and test
 
@@ -78,10 +79,10 @@ check passed). Release 1.0 has not been made.
 | `bash .ci/run` | CI: the steps listed as `CI_STEPS` in the `Makefile` side by side on `CI_THREADS` threads (every CPU by default), the flow through GDS at both levels included, each step's log in `build/ci/`, and a count of the steps passed |
 | `make signoff` | both levels to GDS, the sign-off command on the slice and then the top, the project's own checks (each of which must also fail on a spoiled input), then the hand-off views |
 
-CI took 52.5 minutes on a clean clone pinned to 7 of the 15 threads of a busy
-machine, where the steps one after another took about 66 minutes. On the whole
-machine the schedule's model, built on those step times, puts it at about 30
-minutes; no run has measured that yet.
+CI took 54.8 minutes on a clean clone with every CPU of the 15-thread
+machine, in the CI of commit ba19220, so the aim of 30 minutes is not met.
+That run's step times were not kept, so which step set the time is not
+known.
 
 The runs of the testbench, the unit tests and the own checks are described in
 the Verification section of the plan (`doc/plan.rst`).
