@@ -159,8 +159,11 @@ build folder:
   ``u_ctl.cur_bank[10]`` against ``u_ctl.beat_weight[0][0]``, among others),
   and then read 3,742 next states and 90 SRAM inputs as different. It ran for
   14,260 s against 2,356 s in the whole run, beside two other runs and after
-  the kernel had killed processes for memory. Whether the pairing depends on
-  the load or on the release bars was not found out, and the registers were
+  the kernel had killed processes for memory. Its folder shows a third
+  reading of the RTL (``read_slang-optimised``, at 09:57) beside the two
+  that the whole run also made, and the failing pairing follows it. Whether
+  that reading comes from the release bars or from the load was not found
+  out, and the registers were
   not given a ``[[retimed]]`` entry or kept names in synthesis. The record is
   this run's only failure, and stands as a miss of release 1.0.
 
