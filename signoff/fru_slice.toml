@@ -46,6 +46,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# The release run of release 1.0 read the RTL a second, optimised way and paired these
+# registers with none of the netlist's (runs/release_1_0.rst): unpacked arrays, whose flops
+# synthesis names by word and bit (u_ctl.cur_bank[3][1]) where that reading names the flat
+# bit (u_ctl.cur_bank[10]) or the port the array drives (rd_own_bank0), a lane's one-bit
+# phase registers, and descriptor bit 168, which nothing reads and synthesis drops.
+[[retimed]]
+registers = ["u_ctl.cur_bank", "u_ctl.cur_cbank", "u_ctl.request_bank", "u_ctl.request_cbank", "u_ctl.halo_bank", "u_ctl.halo_cbank", "u_ctl.beat_weight", "u_ctl.g_lane*beat_phase", "u_ctl.g_lane*window_phase_bits", "u_ctl.desc_cur[168]"]
+reason = "synthesis renames the flops of unpacked arrays and generate blocks, and drops an unread descriptor bit; eqcheck proves the final netlist equal to the RTL with registers free (make equiv-slice-final, EQUIVALENT)"
+
 # Slice ports: registered on both sides, 60% of the period outside the slice
 [[timing.port]]
 name = "*"
