@@ -291,7 +291,7 @@ check-slack: $(fru_slice_PLACED_DEF) $(fru_top_PLACED_DEF)
 SIGNOFF_ARGS ?= -j $(THREADS) --record
 OWN_CHECKS = latency scan-shift scan-shift-bad power-off power-off-bad flat-timing \
   check-targets check-targets-bad upf-check upf-check-bad ir-maps ir-slices ir-slices-bad check-ir-sum \
-  check-ir-sum-bad
+  check-ir-sum-bad equiv-slice-final equiv-top-final
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 signoff-slice: route-slice
@@ -312,6 +312,7 @@ signoff:
 # on CI_THREADS threads (every CPU by default), each in its own log under build/ci.
 .PHONY: ci ci-steps gatesim-models
 CI_STEPS = unit selftest latency bench-four-state signoff-function flow equiv-slice equiv-top \
+  equiv-slice-final equiv-top-final \
   check-slack check-floorplan check-floorplan-bad check-targets check-targets-bad scan-shift \
   scan-shift-bad signoff-early
 ci:
