@@ -47,7 +47,7 @@ def worst_drop(path):
 
 
 def git(*words):
-    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
+    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.rstrip()
 
 
 def main():
