@@ -79,10 +79,10 @@ r17 and r31.
 | `bash .ci/run` | CI: the steps listed as `CI_STEPS` in the `Makefile` side by side on `CI_THREADS` threads (every CPU by default), the flow through GDS at both levels included, each step's log in `build/ci/`, and a count of the steps passed |
 | `make signoff` | both levels to GDS, the sign-off command on the slice and then the top, the project's own checks (each of which must also fail on a spoiled input), then the hand-off views |
 
-CI took 54.8 minutes on a clean clone with every CPU of the 15-thread
-machine, in the CI of commit ba19220, so the aim of 30 minutes is not met.
-That run's step times were not kept, so which step set the time is not
-known.
+CI took 49.0 minutes (2,942 s) on a clean clone with every CPU of the
+15-thread machine, in the CI of commit 9ae9ad2 (54.8 minutes for commit
+ba19220), so the aim of 30 minutes is not met. Those runs' step times were
+not kept, so which step set the time is not known.
 
 The runs of the testbench, the unit tests and the own checks are described in
 the Verification section of the plan (`doc/plan.rst`).
