@@ -37,9 +37,11 @@ quoted = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
 
 # The check runs in the real folder, since eqcheck refuses a path through a symbolic link
 # (build/ is one), and its inputs lie one folder below. Only exit 0 passes.
-# The placed database is written with the placed DEF, whose rule brings it up to date
+# Each database is written with its DEF, whose rule brings it up to date
 build/fru_slice/placed.odb: build/fru_slice/placed.def
 build/fru_top/placed.odb: build/fru_top/placed.def
+build/fru_slice/final.odb: build/fru_slice/final.def
+build/fru_top/final.odb: build/fru_top/final.def
 
 # Arguments: level, target, database, folder under build/LEVEL
 define equiv_rules
