@@ -1,10 +1,9 @@
 Ankara-FRU design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and got only the requirements and the plan. They worked concrete cases
-through it and recomputed its budgets, and each finding below has the case
-that fails. The plan was then fixed, and each row gives the fix and the bench
+The plan was reviewed before any design work, against the requirements and
+the plan alone: concrete cases were worked through it and its budgets
+recomputed, and each finding below has the case that fails. The plan was then fixed, and each row gives the fix and the bench
 run, unit test, script or sign-off check that covers it. Bench runs are named
 as ``make bench`` runs them and are described in the Ankara-FRU plan
 (Verification).
@@ -424,8 +423,9 @@ then shown by a run.
        each on CPUs of its own, the checks of a level as soon as it is
        placed or routed; no step was dropped. A clean clone at 7 threads of
        a busy machine took 52.5 minutes (the serial run about 66 under the
-       same load), and the CI of commit ba19220, with every CPU, 54.8
-       minutes. The aim of 30 minutes is not met.
+       same load), the CI of commit ba19220, with every CPU, 54.8 minutes,
+       and that of commit 9ae9ad2 49.0 minutes. The aim of 30 minutes is not
+       met.
      - ``.ci/run`` with a failing step seen to fail; the CI of each landing
    * - C9
      - ``fab_tvalid`` met logic with no input buffer in run r31's sign-off: a
@@ -438,3 +438,21 @@ then shown by a run.
        changed the placement and cost the ECO 20 ps of setup and 30 ps of
        hold (run r32).
      - sign-off electrical on runs r33 and r34
+   * - C10
+     - The slice's first ``--release`` run failed ``rtl`` on the netlist whose
+       whole run had passed it: a second, optimised reading of the RTL named
+       the flops of unpacked arrays by flat bit (``u_ctl.cur_bank[10]``) or by
+       the port that they drive (``rd_own_bank0``), where synthesis names
+       word and bit (``u_ctl.cur_bank[3][1]``), so 63 RTL and 62 netlist
+       registers had no partner and 3,742 next states read as different.
+     - medium
+     - The renamed registers (eight unpacked arrays, two lane phase
+       registers, and descriptor bit 168, which nothing reads) are listed
+       under ``[[retimed]]`` in the slice's sign-off configuration, with the
+       eqcheck proof of the final netlist (``make equiv-slice-final``,
+       EQUIVALENT with registers free) as reason; that proof is now an own
+       check and a CI step. The second ``--release`` run made no optimised
+       reading and passed ``rtl`` (1,292 of 45,546 points on random runs,
+       as in the whole run). Whether the entry or the lighter load of that
+       run decided it was not found out.
+     - slice ``--release`` run of release 1.0 (runs/release_1_0.rst)

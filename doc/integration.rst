@@ -151,16 +151,16 @@ sites are the sources of the block's IR analysis.
 Drop and current
 ~~~~~~~~~~~~~~~~
 
-The workload power is 488.4 mW in all (sign-off of run r31, typical corner),
+The workload power is 487.7 mW in all (sign-off of run r34, typical corner),
 of which each slice takes 96.7 mW (run r17), so VDD_SW carries about 553 mA
 and VDD about 145 mA at that load. The static drop limit of 3% at 1.25 times
 that power is shared out as 0.6% inside a slice and 1.8% in the top, and the
 two add on VDD_SW and VSS.
 
 =======  ==================  ===========  ==============================
-rail     top (run r31)       slice (r17)  both levels at 1.25 x the power
+rail     top (run r34)       slice (r17)  both levels at 1.25 x the power
 =======  ==================  ===========  ==============================
-VDD      1.03%                            1.28%
+VDD      0.97%                            1.22%
 VDD_SW   1.10% (own check)   0.51%        2.02%
 VSS      1.02% (own check)   0.49%        1.88%
 =======  ==================  ===========  ==============================
@@ -460,10 +460,10 @@ from ``make ir-slices``.
 What was not checked
 --------------------
 
-The top is not signed off. Run r34's sign-off had passed slack, clocks,
-electrical, LVS, power and the function checks when the session closed, with
-its mutant and DRC checks not ended. The command's own drop on VDD_SW and VSS, for which the own
-check above stands in, is open. Flat timing across both levels meets setup
+The top is not signed off. Run r34's whole sign-off ended SIGNOFF OPEN: 28
+checks passed, DRC, slack, clocks, electrical, LVS, power and the function
+checks among them, and the command's own drop on VDD_SW and VSS, for which
+the own check above stands in, is open on its ``tool:`` rows. Flat timing across both levels meets setup
 (+13.7 ps at SS) and hold (+13.4 ps at FF). The slice passed its whole
 sign-off on run r17 in the release run.
 

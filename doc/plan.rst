@@ -1101,9 +1101,8 @@ Measured
 --------
 
 Figures from the final layouts (slice run r17, top run r34), their whole
-sign-off runs in the release run (the top's unfinished; two figures from
-run r33, the same layout), the own checks and the bench's workload run
-on the RTL.
+sign-off runs in the release run, the own checks and the bench's workload
+run on the RTL.
 
 ===============================  ==========  ==============  ==================
 figure                           target      slice           top
@@ -1114,8 +1113,8 @@ utilisation                      63%         63.38%          --
 die (um)                         6:1 strip   251.6 x 138.2   1,214.5 x 218.2
 setup WNS, func, slow (ps)       >= 0        +19.2           +26.3
 hold WNS, fast (ps)              >= 0        +2.9            +10.3
-port register spread (ps)        <= 37       21.5            18.1 (r33)
-clock slew at TT (ps)            <= 60       45.5            33.0 (r33)
+port register spread (ps)        <= 37       21.5            18.1
+clock slew at TT (ps)            <= 60       45.5            33.0
 SLVT share                       <= 32%      9.9%            23.2%
 IR drop, own share               0.6 / 1.8%  0.51%           VDD_SW 1.10%,
                                                              VSS 1.02%,
@@ -1123,6 +1122,6 @@ IR drop, own share               0.6 / 1.8%  0.51%           VDD_SW 1.10%,
                                                              check)
 write latency (cycles)           <= 6        6 (RTL)         6 (RTL)
 pixels_per_kcycle                >= 6,214    7,301 (RTL)     7,301 (RTL)
-workload power (mW)                          96.7            488.4 (r31, all)
-sign-off                         PASS        PASS            not reached
+workload power (mW)                          96.7            487.7 (all)
+sign-off                         PASS        PASS            OPEN (IR tool:)
 ===============================  ==========  ==============  ==================

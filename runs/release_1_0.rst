@@ -55,41 +55,65 @@ left for the end of the top's run, which did not come in the session:
 
 The second top run started at 09:23 UTC, on 8 threads beside the slice's
 ``--release`` run. At 11:35 it had passed 23 checks and left the IR open on
-its two ``tool:`` rows. Its DRC had read 143 of 537 windows at about four a
-minute, so it could not end before the session closed, and its mutant,
-levels, goals and record checks had not reported either:
+its two ``tool:`` rows, with its DRC at 143 of 537 windows, when the session
+closed and ended it.
+
+The top's whole run
+-------------------
+
+The third run was made alone in the next session, from a clone beside the
+main checkout (so that ``lock`` is judged) at commit 9ae9ad2, whose commits
+after 71b0ec8 change only documents, records and the pending rows' texts, on
+the same build folder, with 11 threads: ``signoff run signoff/fru_top.toml
+-j 11 --record``, 12:26 to 14:33 UTC (7,602 s; DRC 7,586 s):
 
 ::
 
-    PASS  size         2 of 2 items passed, 63 s
-    PASS  structure    6 of 6 items passed, 80 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  structure    6 of 6 items passed, 62 s
     PASS  design       14 of 14 items passed, 136 s
-    PASS  placement    4 of 4 items passed, 209 s
-    PASS  equiv        6 of 6 items passed, 320 s
-    PASS  rtl          6 of 6 items passed, 322 s
-    PASS  grid         9 of 9 items passed, 983 s
-    PASS  crossings    9 of 9 items passed, 1121 s
-    PASS  bench        16 of 16 items passed, 3569 s
-    PASS  lvs          7 of 7 items passed, 4348 s
-    PASS  coverage     3 of 3 items passed, 4369 s
-    PASS  macros       15 of 15 items passed, 5031 s
-    PASS  power        4 of 4 items passed, 5914 s
-    PASS  gatesim      24 of 24 items passed, 6090 s
-    PASS  electrical   19 of 19 items passed, 6573 s
-    PASS  parasitics   3 of 3 items passed, 6578 s
-    PASS  slack        63 of 63 items passed, 6580 s
-    PASS  corners      14 of 14 items passed, 6582 s
-    PASS  constrained  26 of 26 items passed, 7268 s
-    PASS  exceptions   3 of 3 items passed, 7268 s
-    PASS  clocks       24 of 24 items passed, 7269 s
-    PASS  sdc          30 of 30 items passed, 7270 s
-    OPEN  ir           1 of 3 items passed, 7478 s
+    PASS  placement    4 of 4 items passed, 148 s
+    PASS  grid         9 of 9 items passed, 823 s
+    PASS  equiv        6 of 6 items passed, 926 s
+    PASS  crossings    9 of 9 items passed, 961 s
+    PASS  rtl          6 of 6 items passed, 2222 s
+    PASS  bench        16 of 16 items passed, 2878 s
+    PASS  coverage     3 of 3 items passed, 3633 s
+    PASS  lvs          7 of 7 items passed, 3651 s
+    PASS  gatesim      24 of 24 items passed, 3742 s
+    PASS  power        4 of 4 items passed, 3920 s
+    PASS  macros       15 of 15 items passed, 4228 s
+    PASS  parasitics   3 of 3 items passed, 4796 s
+    PASS  electrical   19 of 19 items passed, 4796 s
+    PASS  slack        63 of 63 items passed, 4798 s
+    PASS  corners      14 of 14 items passed, 4798 s
+    OPEN  ir           1 of 3 items passed, 4957 s
             fail drop/VDD_SW: 4.404 % (at most 1.8), 30.8 mV at u_slice_0 (295.809, 109.477) [open: tool: ...]
             fail drop/VSS: 4.0351 % (at most 1.8), 28.2 mV at u_slice_1 (559.377, 109.093) [open: tool: ...]
-    PASS  routing      6 of 6 items passed, 7787 s
+    PASS  routing      6 of 6 items passed, 5283 s
+    PASS  constrained  26 of 26 items passed, 5304 s
+    PASS  clocks       24 of 24 items passed, 5304 s
+    PASS  exceptions   3 of 3 items passed, 5304 s
+    PASS  sdc          30 of 30 items passed, 5305 s
+    PASS  mutants      2 of 2 items passed, 6124 s
+    PASS  drc          3 of 3 items passed, 7586 s
+            note: the deck ran on 537 of the die's 2684 windows; --seed draws others
+            note: 471178 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: ... power_mw=487.68 period_ns=0.7407 setup_slack_ns=0.026281 hold_slack_ns=0.010329 ...
+    SIGNOFF OPEN fru_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-The command's own timing reports of r34 give, as worst slack of every
-mode and corner:
+The top is therefore open only on the command's IR on VDD_SW and VSS, whose
+rows in signoff/pending start with ``tool:``: the command takes each slice's
+current at the middle of its M6 pin straps, and ``make ir-slices``, with
+each slice's current at its supply pins, stands in (1.10% and 1.02% against
+the top's 1.8%). VDD passed at 0.973%. The mutant check's survivors were the
+top's 4, 22, 23, 26 and control 110, each analysed in the plan (Mutants the
+ports do not show). Its figures are in runs/signoff.csv.
+
+Worst slack of every mode and corner in the command's timing reports:
 
 =========  ==========  ==========  ==========
 corner     func        slice_off   shift
@@ -99,13 +123,12 @@ TT hold    +27.7 ps    +28.5 ps    +27.7 ps
 FF hold    +10.3 ps    +10.3 ps    +10.3 ps
 =========  ==========  ==========  ==========
 
-``fab_tvalid`` has its input buffer again, and the clock slew and port
-buffer rows are gone with nothing failing. The clocks check on r33, the same
-layout, read the worst register clock slew at TT as 33.0 ps (86.7 ps in r31)
-and the ``clk_core`` port registers within 18.1 ps of their mean. The IR
-figures are r31's to the digit, and ``make ir-slices`` stands in for them as
-before. Without the top's report the IR maps, the IR sum of both levels and
-the hand-off were not run on r34.
+The worst setup path at SS is an SRAM read of the map into its capture
+register (``u_map.g_eye[1].u_sram.u_ram/rd_out[33]``), the worst hold at FF a
+fabric input into its entry register (``fab_tdata[243]``). The clocks check
+read the worst register clock slew at TT as 33.0 ps (limit 60) and the
+``clk_core`` port registers within 17.5, 17.7 and 18.1 ps of their mean at
+SS, TT and FF (limit 37.0 ps).
 
 Own checks
 ----------
@@ -138,8 +161,41 @@ latency and scan-shift checks ran inside ``make signoff``, the rest after it
     PASS ir_slices VDD: 1.057 % (7.40 mV, at most 1.8 %) at clkbuf_leaf_99_clk_core (635.9, 191.4)
     PASS ir-slices-bad: the check failed four times the slices' power
 
-Not run on r34: ``ir-maps``, ``check-ir-sum`` and ``check-ir-sum-bad``, which
-read the top's sign-off report.
+After the top's whole run, the checks that read its report ran in the same
+checkout and build folder (17 s), then the hand-off (9 min 19 s, and again in
+22 s from the committed tree once the new pictures had landed, for a clean
+manifest) and its spoiled inputs (2 min 43 s), and the eqcheck of both final
+netlists (30 s and 9 s on 4 threads):
+
+::
+
+    make ir-maps check-ir-sum check-ir-sum-bad
+    ir_map: doc/images/ir_fru_top_VDD.png, VDD worst 6.81 mV, 55 kB
+    ir_map: doc/images/ir_fru_top_VDD_SW.png, VDD_SW worst 30.83 mV at 4 points, 24 kB
+    rail      fru_slice %  fru_top %    sum %   sum mV  x1.25 %  limit %
+    VDD                 -      0.973    0.973     6.81    1.216      3.0
+    VDD_SW          0.513      1.101    1.614    11.30    2.018      3.0
+    VSS             0.485      1.017    1.502    10.51    1.878      3.0
+    PASS ir_sum VDD: 1.25 x 0.973% = 1.216% (at most 3%), worst at fru_top clkbuf_leaf_99_clk_core (635.904, 191.43)
+    PASS ir_sum VDD_SW: 1.25 x 1.614% = 2.018% (at most 3%), ...; fru_top u_slice_3 (1086.5, 109.5), own check
+    PASS ir_sum VSS: 1.25 x 1.502% = 1.878% (at most 3%), ...; fru_top clkbuf_leaf_26_clk_core (215.5, 37.8), own check
+    FAIL ir_sum VSS: 1.25 x 4.017% = 5.021% (at most 3%), ...          (the spoiled copy)
+    PASS check-ir-sum-bad: the sum failed the raised drop
+    make handoff
+    handoff: 48 files, 623.4 MB, commit c260cfdca9e1 (tree clean); build/handoff/manifest.csv
+    make handoff-bad
+    PASS handoff-bad: every check failed its spoiled input
+    make equiv-slice-final equiv-top-final
+    Verdict: EQUIVALENT (exit 0) ... registers free (not paired one to one) ...
+    Verdict: EQUIVALENT (exit 0) ... registers free (not paired one to one) ...
+
+The hand-off's manifest names run r17 for the slice and r34 for the top. Its
+drop maps (``doc/images/ir_*_handoff.png``, 1.25 times the power) and the
+top's pin view were copied into ``doc/images`` by ``make handoff-images``;
+the slice's came out unchanged. Its first run read the tree as dirty, since
+the IR maps just made differed from the committed r31 ones, and cut the first
+letter off the first changed file's name; that is mended in
+``scripts/handoff/manifest.py``.
 
 Flat timing of both netlists with their extractions met setup by 13.7 ps at
 SS (inside a slice; +33.5 ps into the slices) and hold by 13.4 ps at FF, in
@@ -148,36 +204,66 @@ every mode.
 Release runs of the sign-off command
 ------------------------------------
 
-``signoff run signoff/NAME.toml --release`` ran from a second clone of commit
-71b0ec8 beside the first, so that the locked limits were compared, on the same
-build folder:
+``signoff run signoff/NAME.toml --release`` ran from the clone beside the main
+checkout, so that the locked limits were compared, on the same build folder.
 
-- ``fru_slice``: SIGNOFF FAIL, 28 checks passed and ``rtl`` failed, on the
-  same netlist that passed ``rtl`` in the whole run two hours before. Here the
-  check paired 14,746 registers instead of 14,808, left 63 of the RTL's and 62
-  of the netlist's without a partner (``u_ctl.desc_cur[168]`` and
-  ``u_ctl.cur_bank[10]`` against ``u_ctl.beat_weight[0][0]``, among others),
-  and then read 3,742 next states and 90 SRAM inputs as different. It ran for
-  14,260 s against 2,356 s in the whole run, beside two other runs and after
-  the kernel had killed processes for memory. Its folder shows a third
-  reading of the RTL (``read_slang-optimised``, at 09:57) beside the two
-  that the whole run also made, and the failing pairing follows it. Whether
-  that reading comes from the release bars or from the load was not found
-  out, and the registers were
-  not given a ``[[retimed]]`` entry or kept names in synthesis. The record is
-  this run's only failure, and stands as a miss of release 1.0.
+First slice run (commit 71b0ec8): SIGNOFF FAIL, 28 checks passed and ``rtl``
+failed, on the same netlist that passed ``rtl`` in the whole run two hours
+before. It ran for 14,260 s beside two other runs. Its folder showed a second,
+optimised reading of the RTL (``read_slang-optimised``, at 09:57), and the
+failing pairing followed it: 63 RTL and 62 netlist registers had no partner,
+and 3,742 next states and 90 SRAM inputs then read as different.
 
-  ::
+::
 
-      FAIL  rtl          4 of 6 items passed, 14260 s
-              fail registers: 3742 of 14746 registers' next states differ from the RTL: u_arb.beat[0], u_arb.beat[1], ...
-              fail macros: 90 of 1059 macro inputs differ from the RTL: u_lb.g_own[5].u_sram.u_ram/addr_in[0], ...
-              note: 63 registers of the RTL have no partner: u_ctl.desc_cur[168], u_ctl.cur_bank[10], ...
-              note: 62 registers of the final netlist have no partner: u_ctl.beat_weight[0][0], ...
-      SIGNOFF FAIL fru_slice (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  rtl          4 of 6 items passed, 14260 s
+            fail registers: 3742 of 14746 registers' next states differ from the RTL: u_arb.beat[0], u_arb.beat[1], ...
+            fail macros: 90 of 1059 macro inputs differ from the RTL: u_lb.g_own[5].u_sram.u_ram/addr_in[0], ...
+            note: 63 registers of the RTL have no partner: u_ctl.desc_cur[168], u_ctl.cur_bank[10], ...
+            note: 62 registers of the final netlist have no partner: u_ctl.beat_weight[0][0], ...
+    SIGNOFF FAIL fru_slice (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
 
-- ``fru_top``: not run. Its first try was the run that the kernel killed,
-  and the whole run on the same layout had not ended.
+Its ``points.txt`` gave the cause. The unpartnered registers were those of
+eight unpacked arrays in ``u_ctl`` (``cur_bank``, ``cur_cbank``,
+``request_bank``, ``request_cbank``, ``halo_bank``, ``halo_cbank``,
+``beat_weight``), whose flops synthesis names by word and bit
+(``u_ctl.cur_bank[3][1]``) where that reading named the flat bit
+(``u_ctl.cur_bank[10]``) or the port that the array drives
+(``rd_own_bank0``); two one-bit lane phase registers (``u_ctl.g_lane[0].beat_phase``
+in the netlist, ``u_ctl.g_lane.beat_phase`` there); and descriptor bit 168,
+which nothing reads and synthesis drops. ``make equiv-slice-final``
+proved the final netlist EQUIVALENT to the RTL with registers free (30 s), and
+these registers were listed under ``[[retimed]]`` in the slice's sign-off
+configuration with that proof as the reason (commit 54a2895). The
+non-release ``--only rtl`` run then passed (684 s, 1,292 points on random
+runs against 1,293 before).
+
+Second slice run (commit 54a2895, 12:35 to 15:57 UTC, 4 threads beside the
+top's runs): **SIGNOFF PASS**. It made no optimised reading this time, and
+``rtl`` rested 1,292 points on random runs as the whole run does. Whether the
+entry or the lighter load decided that was not found out.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 709 s
+    PASS  slack        36 of 36 items passed, 3578 s
+    PASS  rtl          7 of 7 items passed, 7496 s
+            note: not a full proof: 1292 of 45546 compare points rest on 20000 random cycles (u_ctl.s4_coarse_digits[0][1], ...)
+    PASS  bench        14 of 14 items passed, 7956 s
+    PASS  ir           2 of 2 items passed, 9478 s
+    PASS  drc          3 of 3 items passed, 11719 s
+            note: the deck ran on 73 of the die's 364 windows; --seed draws others
+    PASS  gatesim      22 of 22 items passed, 11963 s
+    PASS  mutants      2 of 2 items passed, 12106 s
+    PASS  record       15 of 15 items passed, 0 s
+    figures: ... power_mw=96.697 period_ns=0.7407 setup_slack_ns=0.019192 hold_slack_ns=0.002898 ...
+    SIGNOFF PASS fru_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slice's surviving mutants were 11, 15, 23 and control 103, within the
+bars.
+
+TOP_RELEASE_TEXT
 
 README against this record
 --------------------------

@@ -30,4 +30,4 @@ r30,fru_top,route,34a9df0,b36e7d3,9.6,0.0,5.6,,0,156621,,,no inferred gates, tre
 r31,fru_top,route,34a9df0,ea51358,35.6,0.0,4.4,,0,,,20.4,r30 with the tree's skew bound at 30 ps and the ECO's hold aim at 22 ps; the final layout; slack from the sign-off command's timing (func and slice_off)
 r32,fru_top,route,34a9df0,,6.0,0.0,-8.2,,0,,,,input buffers kept from placement on and SRAM clock pins on buffers of their own; placement changed; ECO estimate; not carried on
 r33,fru_top,route,34a9df0,,26.3,0.0,10.3,,0,,,,r31's flow with SRAM clock pins on buffers of their own and the input buffers kept after the tree; partial sign-off timing; clocks and electrical verdicts not reached; not landed
-r34,fru_top,route,34a9df0,a3b2608,26.3,0.0,10.3,,,,51018,23.2,r31 with SRAM clock pins on BUFx8s of their own and fab_tvalid buffered again after the tree; byte for byte r33; the release run from a clean checkout; slack from the sign-off command's timing reports; whole run not ended; see release_1_0.rst
+r34,fru_top,route,34a9df0,a3b2608,26.3,0.0,10.3,,0,,51018,23.2,r31 with SRAM clock pins on BUFx8s of their own and fab_tvalid buffered again after the tree; byte for byte r33; the release run from a clean checkout; whole sign-off SIGNOFF OPEN (28 passed; open only on the two IR tool: rows); see release_1_0.rst

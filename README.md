@@ -28,8 +28,8 @@ Each figure names the run that made it. Layout runs are listed in
 |---|---|---|---|
 | core clock, slice | 740.7 ps at SS, 5% OCV, extracted | setup +19.2 ps (SS), hold +2.9 ps (FF) | r17, sign-off |
 | core clock, top | 740.7 ps at SS, 5% OCV, extracted | setup +26.3 ps (SS), hold +10.3 ps (FF), in every mode | r34, sign-off |
-| clock slew at the registers (ASAP7) | at most 60 ps at TT | slice 45.5 ps; top 33.0 ps | r17, r33 (the same layout as r34), sign-off |
-| port registers about their clock's mean | within 5% of the period (37.0 ps) | slice 21.5 ps; top 18.1 ps | r17, r33 (the same layout), sign-off |
+| clock slew at the registers (ASAP7) | at most 60 ps at TT | slice 45.5 ps; top 33.0 ps | r17, r34, sign-off |
+| port registers about their clock's mean | within 5% of the period (37.0 ps) | slice 21.5 ps; top 18.1 ps | r17, r34, sign-off |
 | throughput, peak workload | at least 6,214 pixels per 1000 cycles | 7,301 | bench `workload`, RTL |
 | fabric port to farthest line-buffer write | at most 6 cycles | 6 | `tests/latency/run.sh`, RTL |
 | slice utilisation | 63% | 63.38% in the final layout | r17, `make check-targets` |
@@ -38,33 +38,35 @@ Each figure names the run that made it. Layout runs are listed in
 | die | strip of about 6:1 | 1,214.5 x 218.2 um; slice 251.6 x 138.2 um | r34, r17 |
 | static IR drop, slice share | 0.6% | 0.51% (fed at the top's strap landings) | r17, sign-off |
 | static IR drop, top | 1.8% | own check: VDD_SW 1.10%, VSS 1.02%, VDD 1.06%; sign-off command: VDD_SW 4.40% and VSS 4.04% at the slices' strap middles (open, `tool:`) | r34, `make ir-slices`, sign-off |
-| static IR drop, both levels at 1.25 times the power | 3% | VDD_SW 2.02%, VSS 1.88%, VDD 1.28% (not run on r34) | r17, r31, `make check-ir-sum` |
+| static IR drop, both levels at 1.25 times the power | 3% | VDD_SW 2.02%, VSS 1.88%, VDD 1.22% | r17, r34, `make check-ir-sum` |
 | scan shift through every chain | all chains | 8 chains of 8,158 to 8,233 cells at the top, 8 of 1,851 in the slice | r34, r17, `make scan-shift` |
 | power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes | r34, `make power-off` |
 | flat timing across the hierarchy | met | setup +13.7 ps (inside a slice; into the slices +33.5 ps), hold +13.4 ps | r34, `make flat-timing` |
 | line and branch coverage | at least 90% | slice 100% / 99.4%; top 99.7% / 99.2% | r17, partial sign-off with the `meeting` run; passes on r34 |
-| DRC | no class of error beyond a stock block's | clean at both levels; r34's DRC had not ended | r17, r31, sign-off |
-| sign-off at both levels | SIGNOFF PASS | slice PASS; top not reached: r34's whole run had passed 23 checks, with IR open on the `tool:` rows and DRC and mutants not ended, when the session closed | r17, r34 |
+| DRC | no class of error beyond a stock block's | clean at both levels | r17, r34, sign-off |
+| sign-off at both levels | SIGNOFF PASS | slice PASS (whole and `--release`); top OPEN, 28 checks passed, IR open on its two `tool:` rows | r17, r34 |
 
 ## Status
 
-The slice is signed off: `signoff run signoff/fru_slice.toml` gave SIGNOFF
-PASS on run r17 in the release run, from a clean checkout whose flow
-reproduced r17 byte for byte.
+The slice is signed off: `signoff run signoff/fru_slice.toml --release` gave
+SIGNOFF PASS (29 checks) on run r17 at commit 54a2895, and the whole run
+SIGNOFF PASS in the release run, from a clean checkout whose flow reproduced
+r17 byte for byte.
 
 The top is not signed off. Its layout, run r34, is run r31 with each SRAM
 clock pin on a buffer of its own and `fab_tvalid` buffered again after the
-clock tree. The release run's whole sign-off of r34 had passed 23 checks
-(slack, clocks and electrical among them) and had found the command's IR on
-VDD_SW and VSS still open at the slices' strap middles, for which the own
-check stands in; its DRC and mutant checks had not ended when the session
-closed, so r34 has no verdict. The own checks that ran on r34 pass. The records are in `runs/`:
-the release run in `runs/release_1_0.rst`, the runs from the new grid to r33
-in `runs/r28_r31_closure.rst`, earlier closure runs in
-`runs/r23_r27_closure.rst`, and the RTL freeze in `runs/rtl_freeze.rst`.
+clock tree. Its whole sign-off gave SIGNOFF OPEN: 28 checks passed, DRC,
+slack, clocks and electrical among them, and the command's IR on VDD_SW and
+VSS is open on two rows of `signoff/pending` whose reasons start with
+`tool:`. The command takes each slice's current at the middle of its pin
+straps; `make ir-slices`, which feeds it at the slices' supply pins, stands
+in and passes (1.10% and 1.02% against 1.8%). Every own check passes on the
+final layouts, each failing on its spoiled input.
 
-`make handoff` has not been run on r34. Its last run gathered the views of
-r17 and r31.
+The records are in `runs/`: the release run in `runs/release_1_0.rst`, the
+runs from the new grid to r33 in `runs/r28_r31_closure.rst`, earlier closure
+runs in `runs/r23_r27_closure.rst`, and the RTL freeze in
+`runs/rtl_freeze.rst`. `make handoff` gathered the views of r17 and r34.
 
 ## Build and test
 
