@@ -1,15 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 is not complete. The release run rebuilt both levels from a clean
-checkout, the slice's layout as run r17 and the top's as run r34, and the
-slice passed its whole sign-off, though its ``--release`` run failed the
-``rtl`` check. The top's whole sign-off run had not ended when this
-record was written (23 checks passed, IR open on its ``tool:`` rows, DRC
-and mutants not ended), and the top's ``--release`` run was not made, so the top
-is not signed off and no commit is named release 1.0 yet. The code that the
-run built and judged is commit 71b0ec8; the commits after it change only
-documents and records.
+Release 1.0 is commit 54a2895: both ``--release`` runs judged it, and the
+commits after it change only records, documents, the hand-off manifest's
+list of changed files and the lists of own checks and CI steps. The slice is
+signed off (SIGNOFF PASS in its whole run and in its ``--release`` run). The
+top is not: its whole run of run r34 ended SIGNOFF OPEN, with 28 checks
+passed and the command's IR on VDD_SW and VSS open on two ``tool:`` rows,
+for which ``make ir-slices`` stands in. The release run rebuilt both levels
+from a clean checkout, the slice's layout as run r17 and the top's as run
+r34, byte for byte.
 
 The release run
 ---------------
@@ -263,7 +263,10 @@ entry or the lighter load decided that was not found out.
 The slice's surviving mutants were 11, 15, 23 and control 103, within the
 bars.
 
-TOP_RELEASE_TEXT
+Top run (commit 54a2895, from 14:40 UTC, 11 threads): at 16:13 it had passed
+every check that had reported except ``ir``, which fails at a release on the
+two open rows (``FAIL ir 1 of 3 items passed, 4576 s``); its DRC had not
+ended.
 
 README against this record
 --------------------------

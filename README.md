@@ -13,11 +13,12 @@ the top (`fru_top`) on VDD, in ASAP7 at 1.35 GHz.
 
 ## Release 1.0
 
-Release 1.0 is not complete, and the design is not signed off. The release
-run rebuilt both levels from a clean checkout of commit 71b0ec8 (the slice's
-layout as run r17, the top's as run r34) and signed off the slice, but the
-top's whole sign-off had not ended at the close of the session, and the
-slice's `--release` run failed its `rtl` check (`runs/release_1_0.rst`).
+Release 1.0 is commit 54a2895. The slice is signed off; the top is not. A
+clean checkout rebuilt both levels (the slice as run r17 and the top as run
+r34, byte for byte). The slice gave SIGNOFF PASS in its whole and its
+`--release` run. The top's whole run gave SIGNOFF OPEN, with the command's IR
+on VDD_SW and VSS open on two `tool:` rows for which an own check stands in
+(`runs/release_1_0.rst`).
 
 ## Targets and results
 
