@@ -3,7 +3,8 @@ Release 1.0
 
 Release 1.0 is commit 54a2895: both ``--release`` runs judged it, and the
 commits after it change only records, documents, the hand-off manifest's
-list of changed files and the lists of own checks and CI steps. The slice is
+list of changed files, the lists of own checks and CI steps, and the make
+rule of the final netlists' eqcheck. The slice is
 signed off (SIGNOFF PASS in its whole run and in its ``--release`` run). The
 top is not: its whole run of run r34 ended SIGNOFF OPEN, with 28 checks
 passed and the command's IR on VDD_SW and VSS open on two ``tool:`` rows,
@@ -271,8 +272,17 @@ ended.
 README against this record
 --------------------------
 
-Every figure of the README's table that this run made was checked against
-the lines above. The top's clock slew and port register spread come from run
-r33, the same layout, and the IR sum, the top's DRC and power from earlier
-runs, each named in its row. The wall time of the whole release is not given,
-since the run did not end.
+Each row of the README's table was compared with the lines above and the
+reports behind them: the slice's slack, clock slew (45.5 ps), port register
+spread (21.5 ps), drop (0.51% and 0.49%) and coverage (100% and 99.4%) with
+its ``--release`` run; the top's slack, clock slew (33.0 ps), port register
+spread (18.1 ps at FF), drops, coverage (99.7% and 99.2%) and DRC with its
+whole run; utilisation, channels, SLVT, scan shift, power-off, flat timing,
+the drop of the slices' rails and the IR sum with the own checks. No row
+differed. Throughput and write latency come from the RTL bench, as the table
+says.
+
+Wall time: the flow took 23 minutes on 8 threads, the slice's whole run
+about 2 hours, the top's whole run 2 hours 7 minutes on 11 threads alone, and
+the own checks about 15 minutes in all. The parts ran in two sessions, so no
+single wall time of the whole release is given.

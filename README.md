@@ -23,7 +23,11 @@ on VDD_SW and VSS open on two `tool:` rows for which an own check stands in
 ## Targets and results
 
 Each figure names the run that made it. Layout runs are listed in
-`runs/runs.csv`, and bench figures come from the RTL.
+`runs/runs.csv`, and bench figures come from the RTL. Runs r17 and r34 are
+the layouts that commit 54a2895 (release 1.0) rebuilds byte for byte, and
+their sign-off and own-check figures come from the release run
+(`runs/release_1_0.rst`), made on that commit and on commit 71b0ec8, whose
+RTL and flow are the same.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,7 +47,7 @@ Each figure names the run that made it. Layout runs are listed in
 | scan shift through every chain | all chains | 8 chains of 8,158 to 8,233 cells at the top, 8 of 1,851 in the slice | r34, r17, `make scan-shift` |
 | power-off simulation | no known flop or output becomes unknown; a frame after power-up is correct | passes | r34, `make power-off` |
 | flat timing across the hierarchy | met | setup +13.7 ps (inside a slice; into the slices +33.5 ps), hold +13.4 ps | r34, `make flat-timing` |
-| line and branch coverage | at least 90% | slice 100% / 99.4%; top 99.7% / 99.2% | r17, partial sign-off with the `meeting` run; passes on r34 |
+| line and branch coverage | at least 90% | slice 100% / 99.4%; top 99.7% / 99.2% | r17 (`--release`), r34, sign-off |
 | DRC | no class of error beyond a stock block's | clean at both levels | r17, r34, sign-off |
 | sign-off at both levels | SIGNOFF PASS | slice PASS (whole and `--release`); top OPEN, 28 checks passed, IR open on its two `tool:` rows | r17, r34 |
 
