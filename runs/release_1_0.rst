@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 54a2895: both ``--release`` runs judged it, and the
+Release 1.0 is commit 54a2895: both ``--release`` runs judged it (the slice
+SIGNOFF PASS, the top SIGNOFF FAIL on its two open IR rows alone), and the
 commits after it change only records, documents, the hand-off manifest's
 list of changed files, the lists of own checks and CI steps, and the make
 rule of the final netlists' eqcheck. The slice is
@@ -264,10 +265,36 @@ entry or the lighter load decided that was not found out.
 The slice's surviving mutants were 11, 15, 23 and control 103, within the
 bars.
 
-Top run (commit 54a2895, from 14:40 UTC, 11 threads): at 16:13 it had passed
-every check that had reported except ``ir``, which fails at a release on the
-two open rows (``FAIL ir 1 of 3 items passed, 4576 s``); its DRC had not
-ended.
+Top run (commit 54a2895, 14:40 to 16:44 UTC, 11 threads, beside the slice's
+run until 15:57): **SIGNOFF FAIL** on ``ir`` alone. At a release nothing may be
+open, so the two pending IR rows fail; every other check passed, with the
+same figures as the whole run:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rtl          6 of 6 items passed, 765 s
+    PASS  bench        16 of 16 items passed, 3578 s
+    PASS  slack        63 of 63 items passed, 4289 s
+    FAIL  ir           1 of 3 items passed, 4576 s
+            fail drop/VDD_SW: 4.404 % (at most 1.8), 30.8 mV at u_slice_0 (295.809, 109.477) [open: tool: ...]
+            fail drop/VSS: 4.0351 % (at most 1.8), 28.2 mV at u_slice_1 (559.377, 109.093) [open: tool: ...]
+    PASS  clocks       24 of 24 items passed, 4826 s
+    PASS  mutants      2 of 2 items passed, 5777 s
+    PASS  drc          3 of 3 items passed, 7426 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=487.68 period_ns=0.7407 setup_slack_ns=0.026281 hold_slack_ns=0.010329 ...
+    SIGNOFF FAIL fru_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The rows it fails on, with their figures:
+
+========================  ==============================  ============================
+pending row               the command                     own check (make ir-slices)
+========================  ==============================  ============================
+fru_top:ir:drop/VDD_SW    4.404% (30.8 mV), u_slice_0     1.101% (7.70 mV), limit 1.8%
+fru_top:ir:drop/VSS       4.035% (28.2 mV), u_slice_1     1.017% (7.12 mV), limit 1.8%
+========================  ==============================  ============================
+
 
 README against this record
 --------------------------

@@ -17,8 +17,9 @@ Release 1.0 is commit 54a2895. The slice is signed off; the top is not. A
 clean checkout rebuilt both levels (the slice as run r17 and the top as run
 r34, byte for byte). The slice gave SIGNOFF PASS in its whole and its
 `--release` run. The top's whole run gave SIGNOFF OPEN, with the command's IR
-on VDD_SW and VSS open on two `tool:` rows for which an own check stands in
-(`runs/release_1_0.rst`).
+on VDD_SW and VSS open on two `tool:` rows for which an own check stands in,
+and its `--release` run SIGNOFF FAIL on those two rows alone, since a release
+allows nothing open (`runs/release_1_0.rst`).
 
 ## Targets and results
 
@@ -49,7 +50,7 @@ RTL and flow are the same.
 | flat timing across the hierarchy | met | setup +13.7 ps (inside a slice; into the slices +33.5 ps), hold +13.4 ps | r34, `make flat-timing` |
 | line and branch coverage | at least 90% | slice 100% / 99.4%; top 99.7% / 99.2% | r17 (`--release`), r34, sign-off |
 | DRC | no class of error beyond a stock block's | clean at both levels | r17, r34, sign-off |
-| sign-off at both levels | SIGNOFF PASS | slice PASS (whole and `--release`); top OPEN, 28 checks passed, IR open on its two `tool:` rows | r17, r34 |
+| sign-off at both levels | SIGNOFF PASS | slice PASS (whole and `--release`); top OPEN, 28 checks passed, IR open on its two `tool:` rows (`--release`: FAIL on those rows alone) | r17, r34 |
 
 ## Status
 
