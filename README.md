@@ -67,7 +67,8 @@ VSS is open on two rows of `signoff/pending` whose reasons start with
 `tool:`. The command takes each slice's current at the middle of its pin
 straps; `make ir-slices`, which feeds it at the slices' supply pins, stands
 in and passes (1.10% and 1.02% against 1.8%). Every own check passes on the
-final layouts, each failing on its spoiled input.
+final layouts, and each was seen to fail on a spoiled input (the eqcheck of
+the final netlists on copies spoiled by hand, `tools/README.rst`).
 
 The records are in `runs/`: the release run in `runs/release_1_0.rst`, the
 runs from the new grid to r33 in `runs/r28_r31_closure.rst`, earlier closure
