@@ -424,7 +424,9 @@ then shown by a run.
        placed or routed; no step was dropped. A clean clone at 7 threads of
        a busy machine took 52.5 minutes (the serial run about 66 under the
        same load), the CI of commit ba19220, with every CPU, 54.8 minutes,
-       and that of commit 9ae9ad2 49.0 minutes. The aim of 30 minutes is not
+       and that of commit 9ae9ad2 49.0 minutes; a clean clone of commit
+       2748801 47.3 minutes, set by the top's function checks on their 3
+       threads (the flow ends at 18.9 minutes). The aim of 30 minutes is not
        met.
      - ``.ci/run`` with a failing step seen to fail; the CI of each landing
    * - C9

@@ -90,8 +90,12 @@ runs in `runs/r23_r27_closure.rst`, and the RTL freeze in
 
 CI took 49.0 minutes (2,942 s) on a clean clone with every CPU of the
 15-thread machine, in the CI of commit 9ae9ad2 (54.8 minutes for commit
-ba19220), so the aim of 30 minutes is not met. Those runs' step times were
-not kept, so which step set the time is not known.
+ba19220), so the aim of 30 minutes is not met. A clean clone of commit
+2748801, run by hand with an empty environment on the same machine, passed
+all 18 steps in 47 min 19 s. Its step log shows what sets the time: the
+flow ends at 18:54, and the sign-off command's function checks of the top
+(bench, coverage and mutants on the 3 threads they are given at the start)
+end at 47:19, those of the slice at 37:01.
 
 The runs of the testbench, the unit tests and the own checks are described in
 the Verification section of the plan (`doc/plan.rst`).
