@@ -68,7 +68,7 @@ VSS is open on two rows of `signoff/pending` whose reasons start with
 straps; `make ir-slices`, which feeds it at the slices' supply pins, stands
 in and passes (1.10% and 1.02% against 1.8%). Every own check passes on the
 final layouts, and each was seen to fail on a spoiled input (the eqcheck of
-the final netlists on copies spoiled by hand, `tools/README.rst`).
+the final netlists on spoiled copies, once and outside make, `tools/README.rst`).
 
 The records are in `runs/`: the release run in `runs/release_1_0.rst`, the
 runs from the new grid to r33 in `runs/r28_r31_closure.rst`, earlier closure
@@ -91,7 +91,7 @@ runs in `runs/r23_r27_closure.rst`, and the RTL freeze in
 CI took 49.0 minutes (2,942 s) on a clean clone with every CPU of the
 15-thread machine, in the CI of commit 9ae9ad2 (54.8 minutes for commit
 ba19220), so the aim of 30 minutes is not met. A clean clone of commit
-2748801, run by hand with an empty environment on the same machine, passed
+2748801, run outside the stop's CI with an empty environment on the same machine, passed
 all 18 steps in 47 min 19 s. Its step log shows what sets the time: the
 flow ends at 18:54, and the sign-off command's function checks of the top
 (bench, coverage and mutants on the 3 threads they are given at the start)
