@@ -2485,7 +2485,9 @@ module fru_tb;
     model = new(1, source.eye);
     model.set_gaze_word(gaze);
     model.set_band_word(band);
-    model.map_nibble = source.model.map_nibble;
+    // Row by row in a loop, which Verilator builds small, rather than 4,096 copies
+    /*verilator unroll_disable*/
+    for (int ty = 0; ty < 64; ty++) model.map_nibble[ty] = source.model.map_nibble[ty];
     for (int phase = 0; phase < 4; phase++) model.set_coef_word(phase, source.model.coef_word(phase));
     model.prepare();
     record = build_frame(model, FILL_RANDOM, 8, 1'b0, band);
@@ -2508,220 +2510,237 @@ module fru_tb;
     bit          seen;
     int          middle;
 
-    // rst_core_n with a display beat waiting and the right eye armed
-    open_case("ready_reset");
-    right = meeting_frame(1'b1, 32'h0020_0900, 32'h0000_0204, "rail_tie");
-    first = clone_frame(base, "ready_reset");
-    configure(base);
-    power_up();
-    start(1'b0);
-    send_frame(first, 1'b1);
-    configure(right);
-    start(1'b1);
-    wait_line(first, 2);
-    hold_display("ready_reset");
-    reg_expect(ADDR_STATUS, 32'h20, 32'h20, "ready_reset: right eye armed before the reset");
-    off_edge();
-    fork
-      pulse_reset(1'b1, 1'b0, RESET_NS);
-      begin
-        @(posedge clk_core);
-        @(posedge clk_core);
-        #0.01;
-        if (disp_valid !== 1'b0) bench_fail($sformatf("disp_valid %b two clk_core edges after rst_core_n fell", disp_valid));
-        while (rst_core_n !== 1'b1) begin
+    // Each section is a process of its own, for the reason given at the main block
+    fork begin
+      // rst_core_n with a display beat waiting and the right eye armed
+      open_case("ready_reset");
+      right = meeting_frame(1'b1, 32'h0020_0900, 32'h0000_0204, "rail_tie");
+      first = clone_frame(base, "ready_reset");
+      configure(base);
+      power_up();
+      start(1'b0);
+      send_frame(first, 1'b1);
+      configure(right);
+      start(1'b1);
+      wait_line(first, 2);
+      hold_display("ready_reset");
+      reg_expect(ADDR_STATUS, 32'h20, 32'h20, "ready_reset: right eye armed before the reset");
+      off_edge();
+      fork
+        pulse_reset(1'b1, 1'b0, RESET_NS);
+        begin
+          @(posedge clk_core);
           @(posedge clk_core);
           #0.01;
-          if (disp_valid !== 1'b0) bench_fail($sformatf("disp_valid %b during rst_core_n", disp_valid));
-        end
-      end
-    join
-
-    // The beat that waited is lost, and with it the rest of the frame
-    remove_display(first);
-    ready_beats = -1;
-    flush_frame(first, 0);
-    wait_cycles(3);
-    if (rail_off_req !== 1'b1) bench_fail("rail_off_req low after rst_core_n", "reset_armed");
-    wait_input(first);
-    wait_cycles(600);
-
-    open_case("reset_armed");
-    reg_expect(ADDR_STATUS, 32'd0, 32'h38, "reset_armed: no arm and no frame after rst_core_n");
-    clear_flags(32'h7, "reset_armed");
-
-    // The right eye is armed first, and the left frame waits for its own START
-    configure(right);
-    start(1'b1);
-    held = meeting_frame(1'b0, 32'h0010_0500, 32'h0000_0103, "sof_unarmed");
-    middle = held.stream.size() / 2;
-    held.stream[middle].user[2] = 1'b1;
-    configure(held);
-    power_up();
-    send_frame(held, 1'b1);
-    send_frame(right, 1'b1);
-    open_case("sof_unarmed");
-    wait_cycles(1500);
-    if (held.accepted > 2) bench_fail($sformatf("%0d beats taken of a frame whose eye is not armed", held.accepted));
-    $display("note: sof_unarmed: %0d beats taken before the START", held.accepted);
-    reg_expect(ADDR_STATUS, 32'h20, 32'h30, "sof_unarmed: right armed, left not, with the left start of frame waiting");
-    start(1'b0);
-
-    // START of the left eye during its own frame's input arms the next left frame
-    open_case("start_in_frame");
-    wait_accepted(held, held.beats * 2 / 5);
-    gaze = 32'h0030_0C40;
-    band = 32'h0000_0305;
-    reg_write(ADDR_GAZE0, gaze);
-    reg_write(ADDR_BAND, band);
-    start(1'b0);
-    reg_expect(ADDR_STATUS, 32'h30, 32'h30, "start_in_frame: both eyes armed during the left frame's input");
-    second = frame_like(held, gaze, band, "start_in_frame");
-
-    // The left map rewritten with the same rates while one left frame arrives and the next is armed
-    open_case("map_armed");
-    if (held.input_done) bench_fail("the left frame's input ended before the map write");
-    take_map_lock();
-    reg_write(ADDR_MAP_PTR, 32'd0);
-    for (int word = 0; word < 4; word++) begin
-      bit [63:0] value;
-      value = same_rates_word(held.model.map_word(word));
-      reg_write(ADDR_MAP_DATA, value[31:0]);
-      reg_write(ADDR_MAP_DATA, value[63:32]);
-      map_shadow[0][word] = value;
-    end
-    map_lock = 1'b0;
-    if (held.input_done) $display("note: map_armed: the left frame's input ended during the map write");
-    wait_output(held);
-
-    open_case("sof_flag_mid");
-    if (!held.output_done || held.errors != 0) begin
-      bench_fail($sformatf("the frame with fab_tuser[2] on a middle beat: %0d wrong beats, %s", held.errors,
-                           held.output_done ? "ended" : "did not end"));
-    end
-    expect_flags(32'd0, "sof_flag_mid: fab_tuser[2] on a middle beat");
-
-    // A drain that ends as the rail falls
-    open_case("rail_tie");
-    wait_accepted(right, right.beats / 4);
-    reg_write(ADDR_CTRL, 32'd0);
-    ready_beats = 64 * LINE_BEATS - (LINE_BEATS * right.line + right.beat) - 1;
-    wait_display_held(1'b0);
-    hold_display("rail_tie");
-    @(posedge clk_core);
-    #0.3;
-    rail_drop();
-    ready_beats = 1;
-    wait_rail_off(1'b1, 60, "rail_tie", seen);
-    wait_cycles(20);
-    reg_read(ADDR_FLAGS, flags);
-    if (!right.output_done) bench_fail("rail_tie: last display beat not taken");
-    $display("note: rail_tie: rail fell at cycle %0d, last beat taken at %0d, rail_off_req at %0d, aborted %b",
-             rail_drop_cycle, right.output_done_cycle, rail_off_rise_cycle, flags[0]);
-    if (!flags[0] && right.output_done_cycle >= rail_drop_cycle + 5) begin
-      bench_fail("rail_tie: the rail fell well before the drain ended, and no abort");
-    end
-    rail_fault = 1'b0;
-    reg_expect(ADDR_STATUS, 32'h10, 32'h1F, "rail_tie: off, left frame still armed");
-    clear_flags(32'h7, "rail_tie");
-
-    // fov_enable cleared in a frame and set again in the drain, with the next start of frame waiting
-    open_case("drain_frame");
-    ready_beats = -1;
-    power_up();
-    send_frame(second, 1'b1);
-    last = meeting_frame(1'b1, 32'h0008_0400, 32'h0000_0204, "sof_off");
-    configure(last);
-    start(1'b1);
-    wait_accepted(second, second.beats / 3);
-    rail_fall_ns = 1500.0;
-    reg_write(ADDR_CTRL, 32'd0);
-    reg_expect(ADDR_STATUS, 32'd5, 32'h7, "drain_frame: draining");
-    send_frame(last, 1'b1);
-    fork
-      begin
-        bit early;
-        bit taken;
-        early = 1'b0;
-        taken = 1'b0;
-        while (!(second.output_done && rail_good_rise_cycle > second.output_done_cycle)) begin
-          @(posedge clk_core);
-          if (!second.output_done && rail_off_req === 1'b1 && !early) begin
-            bench_fail("rail_off_req rose before the frame's last display beat", "drain_frame");
-            early = 1'b1;
-          end
-          if (last.accepted > 2 && !taken) begin
-            bench_fail($sformatf("%0d beats of the next frame taken before the power-up", last.accepted), "sof_off");
-            taken = 1'b1;
+          if (disp_valid !== 1'b0) bench_fail($sformatf("disp_valid %b two clk_core edges after rst_core_n fell", disp_valid));
+          while (rst_core_n !== 1'b1) begin
+            @(posedge clk_core);
+            #0.01;
+            if (disp_valid !== 1'b0) bench_fail($sformatf("disp_valid %b during rst_core_n", disp_valid));
           end
         end
-      end
-    join_none
-    ready_beats = 0;
-    wait_cycles(3000);
-    reg_expect(ADDR_STATUS, 32'd5, 32'h7, "drain_frame: waiting for the display");
-    ready_beats = -1;
+      join
+    end join
 
-    open_case("enable_in_drain");
-    reg_write(ADDR_CTRL, 32'd1);
-    reg_expect(ADDR_STATUS, 32'd5, 32'h7, "enable_in_drain: the drain goes on");
-    wait_output(second);
-    if (held.errors != 0 || second.errors != 0 || !second.output_done) begin
-      bench_fail($sformatf("frames around the map write: %0d and %0d wrong beats", held.errors, second.errors), "map_armed");
-    end
-    for (int word = 0; word < 4; word++) begin
-      bit [63:0] value;
-      read_map_word(1'b0, word, value);
-      if (value !== map_shadow[0][word]) begin
-        bench_fail($sformatf("left word %0d reads 0x%016x, written 0x%016x", word, value, map_shadow[0][word]), "map_armed");
-      end
-    end
-    case_name = "drain_frame";
-    wait_rail_off(1'b1, 400, "drain_frame: slices off after the last display beat", seen);
-    case_name = "enable_in_drain";
-    wait_cycles(300);
-    if (rail_good !== 1'b1) bench_fail("rail_good fell early; the fall wait was not seen");
-    reg_expect(ADDR_STATUS, 32'd1, 32'h7, "enable_in_drain: waiting for rail_good low");
-    $display("note: sof_off: %0d beats of the next frame taken with the slices off", last.accepted);
-    wait_power_state(STATE_ON, 20000.0);
-    rail_fall_ns = 60.0;
+    fork begin
+      // The beat that waited is lost, and with it the rest of the frame
+      remove_display(first);
+      ready_beats = -1;
+      flush_frame(first, 0);
+      wait_cycles(3);
+      if (rail_off_req !== 1'b1) bench_fail("rail_off_req low after rst_core_n", "reset_armed");
+      wait_input(first);
+      wait_cycles(600);
 
-    // The drain of the next frame ends as its time-out runs out
-    open_case("timeout_tie");
-    wait_accepted(last, last.beats / 10);
-    reg_write(ADDR_DRAIN, 32'h00FF_FFFF);
-    reg_write(ADDR_CTRL, 32'd0);
-    begin
-      longint drain_request;
-      longint drain_acknowledge;
-      longint target;
-      int     value;
-      drain_request = reg_request_cycle;
-      drain_acknowledge = reg_ack_cycle;
-      ready_beats = 64 * LINE_BEATS - (LINE_BEATS * last.line + last.beat) - 1;
+      open_case("reset_armed");
+      reg_expect(ADDR_STATUS, 32'd0, 32'h38, "reset_armed: no arm and no frame after rst_core_n");
+      clear_flags(32'h7, "reset_armed");
+    end join
+
+    fork begin
+      // The right eye is armed first, and the left frame waits for its own START
+      configure(right);
+      start(1'b1);
+      held = meeting_frame(1'b0, 32'h0010_0500, 32'h0000_0103, "sof_unarmed");
+      middle = held.stream.size() / 2;
+      held.stream[middle].user[2] = 1'b1;
+      configure(held);
+      power_up();
+      send_frame(held, 1'b1);
+      send_frame(right, 1'b1);
+      open_case("sof_unarmed");
+      wait_cycles(1500);
+      if (held.accepted > 2) bench_fail($sformatf("%0d beats taken of a frame whose eye is not armed", held.accepted));
+      $display("note: sof_unarmed: %0d beats taken before the START", held.accepted);
+      reg_expect(ADDR_STATUS, 32'h20, 32'h30, "sof_unarmed: right armed, left not, with the left start of frame waiting");
+      start(1'b0);
+    end join
+
+    fork begin
+      // START of the left eye during its own frame's input arms the next left frame
+      open_case("start_in_frame");
+      wait_accepted(held, held.beats * 2 / 5);
+      gaze = 32'h0030_0C40;
+      band = 32'h0000_0305;
+      reg_write(ADDR_GAZE0, gaze);
+      reg_write(ADDR_BAND, band);
+      start(1'b0);
+      reg_expect(ADDR_STATUS, 32'h30, 32'h30, "start_in_frame: both eyes armed during the left frame's input");
+      second = frame_like(held, gaze, band, "start_in_frame");
+    end join
+
+    fork begin
+      // The left map rewritten with the same rates while one left frame arrives and the next is armed
+      open_case("map_armed");
+      if (held.input_done) bench_fail("the left frame's input ended before the map write");
+      take_map_lock();
+      reg_write(ADDR_MAP_PTR, 32'd0);
+      for (int word = 0; word < 4; word++) begin
+        bit [63:0] value;
+        value = same_rates_word(held.model.map_word(word));
+        reg_write(ADDR_MAP_DATA, value[31:0]);
+        reg_write(ADDR_MAP_DATA, value[63:32]);
+        map_shadow[0][word] = value;
+      end
+      map_lock = 1'b0;
+      if (held.input_done) $display("note: map_armed: the left frame's input ended during the map write");
+      wait_output(held);
+
+      open_case("sof_flag_mid");
+      if (!held.output_done || held.errors != 0) begin
+        bench_fail($sformatf("the frame with fab_tuser[2] on a middle beat: %0d wrong beats, %s", held.errors,
+                             held.output_done ? "ended" : "did not end"));
+      end
+      expect_flags(32'd0, "sof_flag_mid: fab_tuser[2] on a middle beat");
+    end join
+
+    fork begin
+      // A drain that ends as the rail falls
+      open_case("rail_tie");
+      wait_accepted(right, right.beats / 4);
+      reg_write(ADDR_CTRL, 32'd0);
+      ready_beats = 64 * LINE_BEATS - (LINE_BEATS * right.line + right.beat) - 1;
       wait_display_held(1'b0);
-      hold_display("timeout_tie");
-      target = cycle + 160;
-      value = int'(target - (drain_request + ctrl_latency - 3));
-      reg_write(ADDR_DRAIN, 32'(value));
-      while (cycle < target - 2) @(posedge clk_core);
-      #0.1;
+      hold_display("rail_tie");
+      @(posedge clk_core);
+      #0.3;
+      rail_drop();
       ready_beats = 1;
-      wait_rail_off(1'b1, 60, "timeout_tie", seen);
+      wait_rail_off(1'b1, 60, "rail_tie", seen);
       wait_cycles(20);
       reg_read(ADDR_FLAGS, flags);
-      if (!last.output_done) bench_fail("timeout_tie: last display beat not taken");
-      $display("note: timeout_tie: drain began at cycles %0d to %0d, DRAIN %0d, last beat taken at %0d, aborted %b",
-               drain_request, drain_acknowledge, value, last.output_done_cycle, flags[0]);
-      if (flags[0] && last.output_done_cycle + 2 < drain_request + value) begin
-        bench_fail("timeout_tie: the drain ended well before its time-out, and aborted");
+      if (!right.output_done) bench_fail("rail_tie: last display beat not taken");
+      $display("note: rail_tie: rail fell at cycle %0d, last beat taken at %0d, rail_off_req at %0d, aborted %b",
+               rail_drop_cycle, right.output_done_cycle, rail_off_rise_cycle, flags[0]);
+      if (!flags[0] && right.output_done_cycle >= rail_drop_cycle + 5) begin
+        bench_fail("rail_tie: the rail fell well before the drain ended, and no abort");
       end
-      if (!flags[0] && last.output_done_cycle > drain_acknowledge + value + 3) begin
-        bench_fail("timeout_tie: the time-out ran out well before the drain ended, and no abort");
+      rail_fault = 1'b0;
+      reg_expect(ADDR_STATUS, 32'h10, 32'h1F, "rail_tie: off, left frame still armed");
+      clear_flags(32'h7, "rail_tie");
+    end join
+
+    fork begin
+      // fov_enable cleared in a frame and set again in the drain, with the next start of frame waiting
+      open_case("drain_frame");
+      ready_beats = -1;
+      power_up();
+      send_frame(second, 1'b1);
+      last = meeting_frame(1'b1, 32'h0008_0400, 32'h0000_0204, "sof_off");
+      configure(last);
+      start(1'b1);
+      wait_accepted(second, second.beats / 3);
+      rail_fall_ns = 1500.0;
+      reg_write(ADDR_CTRL, 32'd0);
+      reg_expect(ADDR_STATUS, 32'd5, 32'h7, "drain_frame: draining");
+      send_frame(last, 1'b1);
+      fork
+        begin
+          bit early;
+          bit taken;
+          early = 1'b0;
+          taken = 1'b0;
+          while (!(second.output_done && rail_good_rise_cycle > second.output_done_cycle)) begin
+            @(posedge clk_core);
+            if (!second.output_done && rail_off_req === 1'b1 && !early) begin
+              bench_fail("rail_off_req rose before the frame's last display beat", "drain_frame");
+              early = 1'b1;
+            end
+            if (last.accepted > 2 && !taken) begin
+              bench_fail($sformatf("%0d beats of the next frame taken before the power-up", last.accepted), "sof_off");
+              taken = 1'b1;
+            end
+          end
+        end
+      join_none
+      ready_beats = 0;
+      wait_cycles(3000);
+      reg_expect(ADDR_STATUS, 32'd5, 32'h7, "drain_frame: waiting for the display");
+      ready_beats = -1;
+
+      open_case("enable_in_drain");
+      reg_write(ADDR_CTRL, 32'd1);
+      reg_expect(ADDR_STATUS, 32'd5, 32'h7, "enable_in_drain: the drain goes on");
+      wait_output(second);
+      if (held.errors != 0 || second.errors != 0 || !second.output_done) begin
+        bench_fail($sformatf("frames around the map write: %0d and %0d wrong beats", held.errors, second.errors), "map_armed");
       end
-    end
-    reg_expect(ADDR_STATUS, 32'd0, 32'h3F, "timeout_tie: off, no frame and no arm");
-    clear_flags(32'h7, "timeout_tie");
+      for (int word = 0; word < 4; word++) begin
+        bit [63:0] value;
+        read_map_word(1'b0, word, value);
+        if (value !== map_shadow[0][word]) begin
+          bench_fail($sformatf("left word %0d reads 0x%016x, written 0x%016x", word, value, map_shadow[0][word]), "map_armed");
+        end
+      end
+      case_name = "drain_frame";
+      wait_rail_off(1'b1, 400, "drain_frame: slices off after the last display beat", seen);
+      case_name = "enable_in_drain";
+      wait_cycles(300);
+      if (rail_good !== 1'b1) bench_fail("rail_good fell early; the fall wait was not seen");
+      reg_expect(ADDR_STATUS, 32'd1, 32'h7, "enable_in_drain: waiting for rail_good low");
+      $display("note: sof_off: %0d beats of the next frame taken with the slices off", last.accepted);
+      wait_power_state(STATE_ON, 20000.0);
+      rail_fall_ns = 60.0;
+    end join
+
+    fork begin
+      // The drain of the next frame ends as its time-out runs out
+      open_case("timeout_tie");
+      wait_accepted(last, last.beats / 10);
+      reg_write(ADDR_DRAIN, 32'h00FF_FFFF);
+      reg_write(ADDR_CTRL, 32'd0);
+      begin
+        longint drain_request;
+        longint drain_acknowledge;
+        longint target;
+        int     value;
+        drain_request = reg_request_cycle;
+        drain_acknowledge = reg_ack_cycle;
+        ready_beats = 64 * LINE_BEATS - (LINE_BEATS * last.line + last.beat) - 1;
+        wait_display_held(1'b0);
+        hold_display("timeout_tie");
+        target = cycle + 160;
+        value = int'(target - (drain_request + ctrl_latency - 3));
+        reg_write(ADDR_DRAIN, 32'(value));
+        while (cycle < target - 2) @(posedge clk_core);
+        #0.1;
+        ready_beats = 1;
+        wait_rail_off(1'b1, 60, "timeout_tie", seen);
+        wait_cycles(20);
+        reg_read(ADDR_FLAGS, flags);
+        if (!last.output_done) bench_fail("timeout_tie: last display beat not taken");
+        $display("note: timeout_tie: drain began at cycles %0d to %0d, DRAIN %0d, last beat taken at %0d, aborted %b",
+                 drain_request, drain_acknowledge, value, last.output_done_cycle, flags[0]);
+        if (flags[0] && last.output_done_cycle + 2 < drain_request + value) begin
+          bench_fail("timeout_tie: the drain ended well before its time-out, and aborted");
+        end
+        if (!flags[0] && last.output_done_cycle > drain_acknowledge + value + 3) begin
+          bench_fail("timeout_tie: the time-out ran out well before the drain ended, and no abort");
+        end
+      end
+      reg_expect(ADDR_STATUS, 32'd0, 32'h3F, "timeout_tie: off, no frame and no arm");
+      clear_flags(32'h7, "timeout_tie");
+    end join
   endtask
 
   task automatic test_meeting();
@@ -2731,18 +2750,18 @@ module fru_tb;
     keep_going = 1'b1;
     base = meeting_frame(1'b0, 32'h0028_0A00, 32'h0000_0103, "run");
 
-    meeting_staging();
-    meeting_flags();
-    meeting_rail_states(ctrl_latency);
-    meeting_write_at_abort();
-    restart();
-    meeting_drains(base);
-    meeting_sof_at_abort(base);
-    meeting_start_at_sof(base);
-    restart();
-    meeting_status_reads(base);
-    meeting_frames(base, ctrl_latency);
-    finish_meeting();
+    fork meeting_staging(); join
+    fork meeting_flags(); join
+    fork meeting_rail_states(ctrl_latency); join
+    fork meeting_write_at_abort(); join
+    fork restart(); join
+    fork meeting_drains(base); join
+    fork meeting_sof_at_abort(base); join
+    fork meeting_start_at_sof(base); join
+    fork restart(); join
+    fork meeting_status_reads(base); join
+    fork meeting_frames(base, ctrl_latency); join
+    fork finish_meeting(); join
   endtask
 
   function automatic string report_cases();
@@ -2828,17 +2847,20 @@ module fru_tb;
       end
     join_none
 
+    // Each run, and each step of the meeting run, is a process of its own (fork ... join
+    // around one statement, which waits for it as a call would), so that Verilator compiles
+    // each as a function of its own. With all of them inlined into this block, two functions
+    // of 37,000 and 39,000 lines took the C++ compiler ten minutes at three threads.
     case (test_name)
-      "workload": test_workload();
-      "foveated": test_foveated();
-      "edges": test_edges();
-      "power": test_power();
-      "abort": test_abort();
-      "resets": test_resets();
-      "errors": test_errors();
-      "stress": test_stress();
-      "rates": test_rates();
-      // A process of its own, so that the compiled main sequence does not grow with it
+      "workload": fork test_workload(); join
+      "foveated": fork test_foveated(); join
+      "edges": fork test_edges(); join
+      "power": fork test_power(); join
+      "abort": fork test_abort(); join
+      "resets": fork test_resets(); join
+      "errors": fork test_errors(); join
+      "stress": fork test_stress(); join
+      "rates": fork test_rates(); join
       "meeting": fork
         test_meeting();
       join
