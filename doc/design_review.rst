@@ -426,8 +426,12 @@ then shown by a run.
        same load), the CI of commit ba19220, with every CPU, 54.8 minutes,
        and that of commit 9ae9ad2 49.0 minutes; a clean clone of commit
        2748801 47.3 minutes, set by the top's function checks on their 3
-       threads (the flow ends at 18.9 minutes). The aim of 30 minutes is not
-       met.
+       threads (the flow ends at 18.9 minutes). Each build of the bench spent
+       ten minutes compiling two functions of 37,000 and 39,000 lines, into
+       which Verilator had inlined every run; with each run a process of its
+       own (commit a7bb7fa, same logs), a clean clone of commit 0ea31bf
+       passed in 25.0 minutes, set by the flow. The aim of 30 minutes is met
+       on that clone.
      - ``.ci/run`` with a failing step seen to fail; the CI of each landing
    * - C9
      - ``fab_tvalid`` met logic with no input buffer in run r31's sign-off: a

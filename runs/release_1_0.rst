@@ -4,8 +4,9 @@ Release 1.0
 Release 1.0 is commit 54a2895: both ``--release`` runs judged it (the slice
 SIGNOFF PASS, the top SIGNOFF FAIL on its two open IR rows alone), and the
 commits after it change only records, documents, the hand-off manifest's
-list of changed files, the lists of own checks and CI steps, and the make
-rule of the final netlists' eqcheck. The slice is
+list of changed files, the lists of own checks and CI steps, the make
+rule of the final netlists' eqcheck, CI's messages, and the bench's process
+structure, which left every run's log as it was (``runs/bench_build_ci.rst``). The slice is
 signed off (SIGNOFF PASS in its whole run and in its ``--release`` run). The
 top is not: its whole run of run r34 ended SIGNOFF OPEN, with 28 checks
 passed and the command's IR on VDD_SW and VSS open on two ``tool:`` rows,

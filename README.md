@@ -20,6 +20,10 @@ r34, byte for byte). The slice gave SIGNOFF PASS in its whole and its
 on VDD_SW and VSS open on two `tool:` rows for which an own check stands in,
 and its `--release` run SIGNOFF FAIL on those two rows alone, since a release
 allows nothing open (`runs/release_1_0.rst`).
+Later commits change no RTL, constraint, flow or sign-off configuration: they
+hold records and documents, the hand-off manifest's fix, the final-netlist
+eqcheck rules, CI, and the bench's process structure (commit a7bb7fa, with the
+same log in every run).
 
 ## Targets and results
 
@@ -57,7 +61,9 @@ RTL and flow are the same.
 The slice is signed off: `signoff run signoff/fru_slice.toml --release` gave
 SIGNOFF PASS (29 checks) on run r17 at commit 54a2895, and the whole run
 SIGNOFF PASS in the release run, from a clean checkout whose flow reproduced
-r17 byte for byte.
+r17 byte for byte. Its whole run gave SIGNOFF PASS (29 checks) again at
+commit 0ea31bf, with the `[[retimed]]` entries of the release and the
+restructured bench (`runs/bench_build_ci.rst`).
 
 The top is not signed off. Its layout, run r34, is run r31 with each SRAM
 clock pin on a buffer of its own and `fab_tvalid` buffered again after the
@@ -71,6 +77,7 @@ final layouts, and each was seen to fail on a spoiled input (the eqcheck of
 the final netlists on spoiled copies, once and outside make, `tools/README.rst`).
 
 The records are in `runs/`: the release run in `runs/release_1_0.rst`, the
+bench's build time and CI after it in `runs/bench_build_ci.rst`, the
 runs from the new grid to r33 in `runs/r28_r31_closure.rst`, earlier closure
 runs in `runs/r23_r27_closure.rst`, and the RTL freeze in
 `runs/rtl_freeze.rst`. `make handoff` gathered the views of r17 and r34.
@@ -88,14 +95,18 @@ runs in `runs/r23_r27_closure.rst`, and the RTL freeze in
 | `bash .ci/run` | CI: the steps listed as `CI_STEPS` in the `Makefile` side by side on `CI_THREADS` threads (every CPU by default), the flow through GDS at both levels included, each step's log in `build/ci/`, and a count of the steps passed |
 | `make signoff` | both levels to GDS, the sign-off command on the slice and then the top, the project's own checks (each of which must also fail on a spoiled input), then the hand-off views |
 
-CI took 49.0 minutes (2,942 s) on a clean clone with every CPU of the
-15-thread machine, in the CI of commit 9ae9ad2 (54.8 minutes for commit
-ba19220), so the aim of 30 minutes is not met. A clean clone of commit
-2748801, run outside the stop's CI with an empty environment on the same machine, passed
-all 18 steps in 47 min 19 s. Its step log shows what sets the time: the
-flow ends at 18:54, and the sign-off command's function checks of the top
-(bench, coverage and mutants on the 3 threads they are given at the start)
-end at 47:19, those of the slice at 37:01.
+A clean clone of commit 0ea31bf, run with `.ci/run` outside the stop's CI
+with an empty environment and every CPU of the 15-thread machine, passed all
+18 steps in 25 min 01 s, so the aim of 30 minutes is met there. The flow now
+sets the time (the top's routing ends at 22:17, the early sign-off checks at
+25:01); the sign-off command's function checks end at 24:48 for the top and
+14:19 for the slice. On commit 7f98832 they ended at 44:19 and 37:05 (44 min
+19 s in all): each time the command built the bench, its two largest compiled
+functions, of 37,000 and 39,000 lines, took the C++ compiler ten minutes.
+Commit a7bb7fa split them; every run's log stayed the same but for line numbers, in Verilator and in Poppy, and so did the function checks' figures (7,301 pixels per kcycle, coverage, the same mutant survivors). Stop 13's CI
+failed after 20 minutes, in the top's routing and the sign-off runs, and the
+disk held 4.8 GB free after it; `.ci/run` now prints the room left at its
+start, and each failed job's last log line.
 
 The runs of the testbench, the unit tests and the own checks are described in
 the Verification section of the plan (`doc/plan.rst`).
