@@ -124,7 +124,9 @@ every CPU of the 15-thread machine, 60 GB free:
     18 passed, 0 failed
 
 The flow now sets the time. The top's routing took 16.3 minutes in this run
-and 12.4 in the one before, on the same 8 CPUs.
+and 12.4 in the one before, on the same 8 CPUs. A clean clone of commit
+0667594 (records only after 0ea31bf) passed all 18 steps in 26 min 54 s, its
+top's routing ending at 24:38 after 18.5 minutes.
 
 The slice's whole run at commit 0ea31bf
 ---------------------------------------

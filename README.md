@@ -97,7 +97,7 @@ runs in `runs/r23_r27_closure.rst`, and the RTL freeze in
 
 A clean clone of commit 0ea31bf, run with `.ci/run` outside the stop's CI
 with an empty environment and every CPU of the 15-thread machine, passed all
-18 steps in 25 min 01 s, so the aim of 30 minutes is met there. The flow now
+18 steps in 25 min 01 s, and one of commit 0667594 in 26 min 54 s, so the aim of 30 minutes is met there. The flow now
 sets the time (the top's routing ends at 22:17, the early sign-off checks at
 25:01); the sign-off command's function checks end at 24:48 for the top and
 14:19 for the slice. On commit 7f98832 they ended at 44:19 and 37:05 (44 min
