@@ -1,4 +1,6 @@
-module fru_reset_sync (
+module fru_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b1
+) (
   input  logic clk,
   input  logic async_rst_n,
   input  logic test_mode,
@@ -8,13 +10,21 @@ module fru_reset_sync (
   logic stage1;
   logic stage2;
 
-  // Asserts at once, releases after two edges
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
+  // Asserts at once and releases after two edges, or with ASYNC_ASSERT at 0 does
+  // both after two edges, so that the logic behind it takes the reset at one edge
+  if (ASYNC_ASSERT) begin : g_async_assert
+    always_ff @(posedge clk or negedge async_rst_n) begin
+      if (!async_rst_n) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+      end else begin
+        stage1 <= 1'b1;
+        stage2 <= stage1;
+      end
+    end
+  end else begin : g_sync_assert
+    always_ff @(posedge clk) begin
+      stage1 <= async_rst_n;
       stage2 <= stage1;
     end
   end

@@ -63,11 +63,14 @@ module fru_map (
     end
   end
 
+  // The core reset asserts at any phase of clk, so at one edge some of the
+  // registers above can take it and others their next value. The reset itself
+  // holds the enables off from then on, so such a mix never reaches a word.
   for (genvar eye = 0; eye < 2; eye++) begin : g_eye
     fru_sram_256x64 u_sram (
       .clk(clk),
-      .ce(sram_ce[eye]),
-      .we(sram_we),
+      .ce(sram_ce[eye] & rst_n),
+      .we(sram_we & rst_n),
       .addr(sram_addr),
       .wdata(sram_wdata),
       .rdata(sram_rdata[eye])

@@ -3,6 +3,7 @@ module fru_outbuf
   import fru_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      rst_n,
 
   input  logic [3:0]                write_enable,
   input  logic [4*8-1:0]            write_addr,
@@ -23,10 +24,11 @@ module fru_outbuf
     // The read enable selects because it settles well before the write enable.
     assign addr = read_enable[k] ? read_addr : write_addr[8*k +: 8];
 
+    // Held off by the core reset, as the maps are
     fru_sram_256x256 u_ram (
       .clk(clk),
-      .ce(write_enable[k] | read_enable[k]),
-      .we(write_enable[k]),
+      .ce((write_enable[k] | read_enable[k]) & rst_n),
+      .we(write_enable[k] & rst_n),
       .addr(addr),
       .wdata({{(256 - WORD_BITS){1'b0}}, write_data[WORD_BITS*k +: WORD_BITS]}),
       .rdata(rdata)

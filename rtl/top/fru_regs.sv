@@ -73,14 +73,18 @@ module fru_regs (
   logic core_rst_in_reg_n;
   logic reg_rst_in_core_n;
 
-  fru_reset_sync u_core_reset_to_reg (
+  fru_reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_core_reset_to_reg (
     .clk(clk_reg),
     .async_rst_n(rst_core_n),
     .test_mode(test_mode),
     .sync_rst_n(core_rst_in_reg_n)
   );
 
-  fru_reset_sync u_reg_reset_to_core (
+  fru_reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_reg_reset_to_core (
     .clk(clk_core),
     .async_rst_n(rst_reg_n),
     .test_mode(test_mode),

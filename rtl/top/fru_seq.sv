@@ -44,6 +44,8 @@ module fru_seq (
   localparam logic [4:0] STEP_REPLAY = 5'd21;
   localparam logic [4:0] STEP_REPLAY_WAIT = 5'd22;
 
+  localparam logic [5:0] OFF_SETTLE = 6'd32;
+
   logic rail_good_sync;
 
   // Not reset, so that a rail still on after a core reset is never taken as off
@@ -68,6 +70,9 @@ module fru_seq (
   logic abort;
   logic power_down;
   logic startup_active;
+  logic [5:0] off_age;
+  logic off_settled;
+  logic rail_off_hold;
 
   // The idle flags come from the return registers beside the slices, up to 1 mm
   // away, so they take one more register here before the drain decision. The
@@ -100,7 +105,7 @@ module fru_seq (
         STATE_FALL_WAIT: begin
           if (!fov_enable) begin
             state <= STATE_OFF;
-          end else if (!rail_good_sync) begin
+          end else if (off_settled && !rail_good_sync) begin
             state <= STATE_RISE_WAIT;
           end
         end
@@ -127,6 +132,22 @@ module fru_seq (
       endcase
     end
   end
+
+  // Fall wait. The synchroniser still holds samples taken before rail_off_req
+  // rose, and a low that began before the rise may end before the PMIC switches
+  // the rail off, so rail_good is looked at only once rail_off_req has been high
+  // for OFF_SETTLE cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      off_age <= '0;
+    end else if (!rail_off_hold) begin
+      off_age <= '0;
+    end else if (!off_settled) begin
+      off_age <= off_age + 6'd1;
+    end
+  end
+
+  assign off_settled = (off_age == OFF_SETTLE);
 
   // Start-up steps, which go on in state 5 when fov_enable falls during them
   always_ff @(posedge clk) begin
@@ -162,7 +183,6 @@ module fru_seq (
 
   // Slice controls
   logic next_powered;
-  logic rail_off_hold;
 
   // Scan shifts the sequencer's own flops, so test mode keeps the rail on
   assign rail_off_req = rail_off_hold & ~test_mode;

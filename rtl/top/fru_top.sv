@@ -51,7 +51,9 @@ module fru_top
     .sync_rst_n(rst_n)
   );
 
-  fru_reset_sync u_reg_reset_sync (
+  fru_reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_reg_reset_sync (
     .clk(clk_reg),
     .async_rst_n(rst_reg_n),
     .test_mode(test_mode),
@@ -518,6 +520,7 @@ module fru_top
 
   fru_outbuf u_outbuf (
     .clk(clk_core),
+    .rst_n(rst_n),
     .write_enable(buffer_we),
     .write_addr(buffer_waddr),
     .write_data(buffer_wdata),

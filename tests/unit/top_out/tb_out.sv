@@ -97,6 +97,7 @@ module tb_out;
 
   fru_outbuf u_outbuf (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(buffer_we),
     .write_addr(buffer_waddr),
     .write_data(buffer_wdata),

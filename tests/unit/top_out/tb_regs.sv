@@ -33,7 +33,9 @@ module tb_regs;
     .sync_rst_n(core_rst_n)
   );
 
-  fru_reset_sync u_reg_reset_sync (
+  fru_reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_reg_reset_sync (
     .clk(clk_reg),
     .async_rst_n(rst_reg_n),
     .test_mode(1'b0),
