@@ -183,8 +183,13 @@ reset and unclocked.
 
 The PMIC must:
 
-- switch VDD_SW off and drop ``rail_good`` after ``rail_off_req`` rises, since
-  the block powers up again only once it has seen ``rail_good`` low,
+- switch VDD_SW off and drop ``rail_good`` after every rise of
+  ``rail_off_req``, however short, since the block powers up again only once
+  it has seen ``rail_good`` low,
+- once ``rail_good`` is low from 20 ns after ``rail_off_req`` rose, keep it
+  low until ``rail_off_req`` falls, because the block takes the first such
+  low as the rail's off (a glitch that aborts must therefore end within
+  20 ns of the rise),
 - switch VDD_SW on after ``rail_off_req`` falls, and raise ``rail_good`` only
   while VDD_SW is within range,
 - keep VDD_SW within range for at least 8 ns after it drops ``rail_good`` on
@@ -260,10 +265,13 @@ hold on both clocks.
 Resets
 ------
 
-Both resets are active low, assert asynchronously and are released through a
-synchroniser in their own domain. Each must stay low for at least 40 ns
-(8 ``clk_reg`` and 54 ``clk_core`` cycles), and both clocks must run during
-it, because everything behind the synchronisers resets synchronously.
+Both resets are active low and asynchronous at their pins. ``rst_core_n``
+resets the ``clk_core`` logic at once and is released through a two-flop
+synchroniser. The ``clk_reg`` logic and the core end of the register
+handshake take their resets through two-flop synchronisers in both
+directions. Each reset must stay low for at least 40 ns (8 ``clk_reg`` and
+54 ``clk_core`` cycles), and both clocks must run during it, because
+everything behind the synchronisers resets synchronously.
 
 .. list-table::
    :header-rows: 1

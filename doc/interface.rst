@@ -55,6 +55,9 @@ rst_core_n    in     core reset, active low, asynchronous assertion
 rst_reg_n     in     register port reset, active low, asynchronous assertion
 ============  =====  =============================================================
 
+``clk_reg`` may stop while no access is in progress (``reg_req`` and
+``reg_ack`` low), but not during a reset.
+
 Fabric port (AXI4-Stream, ``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -108,8 +111,11 @@ The handshake has four phases. The host raises ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` stable. The unit performs the access once and
 raises ``reg_ack``. The host drops ``reg_req``, and the unit then drops
 ``reg_ack``. The host holds the request signals until it sees ``reg_ack`` and
-raises the next request only after ``reg_ack`` has fallen. An access takes
-about 4 ``clk_reg`` cycles plus 6 ``clk_core`` cycles.
+raises the next request only after ``reg_ack`` has fallen. ``reg_ack``
+rises at most 5 ``clk_reg`` cycles plus 9 ``clk_core`` cycles after
+``reg_req`` rises (8 ``clk_core`` cycles more for a ``MAP_DATA`` access
+during a frame), and falls at most 2 ``clk_reg`` cycles after ``reg_req``
+falls.
 
 Rail control (``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,7 +177,7 @@ STATUS reads:
 bits   name          meaning
 =====  ============  ============================================================
 2:0    power_state   0 off, 1 waiting for the rail to fall, 2 waiting for the rail to rise, 3 starting, 4 on, 5 draining
-3      frame_active  an eye frame is in progress, from its first accepted beat to its last display beat. After an abort it stays 1 until the lines already complete in the output buffers have been sent, and ``rst_core_n`` clears it.
+3      frame_active  an eye frame is in progress, from its admission (see Arming) to its last display beat. After an abort it stays 1 until the lines already complete in the output buffers have been sent, and ``rst_core_n`` clears it.
 4      armed0        a START for the left eye is pending
 5      armed1        a START for the right eye is pending
 8      aborted       copy of FLAGS bit 0
@@ -195,7 +201,8 @@ read back but not used. The maps are not reset.
 ``MAP_DATA`` reaches the word and half that ``MAP_PTR`` points at (half 0 is
 bits 31:0, half 1 bits 63:32). A write to half 0 is held in a staging register;
 a write to half 1 writes the whole word, taking bits 31:0 from the staging
-register. A read returns that half of the stored word. Every access to
+register. The staging register is not reset. A read returns that half of
+the stored word. Every access to
 ``MAP_DATA`` then adds 1 to ``MAP_PTR`` (wrapping from 1023 to 0), so a map is
 written by setting ``MAP_PTR`` once and writing 512 words in order.
 
@@ -231,7 +238,9 @@ start-of-frame beat and the beat after it, and then holds ``fab_tready`` low
 until the frame is admitted. A host that writes ``START`` early never
 delays it. A start-of-frame beat whose ``fab_tuser[3]`` is not the expected
 eye is taken as the expected eye's frame and sets ``FLAGS.input_error``. The
-arm is used up when the start-of-frame beat is accepted. Arms survive a
+arm is used up, and ``frame_active`` rises, when the frame is admitted, that
+is when its start-of-frame beat leaves the port buffer. The port may have
+taken the beat earlier. Arms survive a
 slice power cycle and an abort: after every power-up the unit sends the
 configuration and first descriptors of an armed frame again.
 
@@ -278,7 +287,8 @@ Any order of strips within an input row is accepted. Full throughput (8
 output pixels a clock) needs the strips in rotation with at most 8
 consecutive beats to one strip (for example 8 beats to strip 0, 8 to strip 1,
 8 to strip 2, 8 to strip 3, and again). Raster order (all beats of strip 0,
-then strip 1) works at about half the throughput.
+then strip 1) works at about a third of the throughput (2.8 pixels a clock
+with every tile at full rate).
 
 Input errors
 ~~~~~~~~~~~~
@@ -294,7 +304,14 @@ frame's input is in progress (in any power state) is accepted and discarded,
 and sets ``FLAGS.stray_beat``. After an abort or a core reset, beats are therefore
 accepted and discarded until a start-of-frame beat is presented. That beat
 is held in the port buffer, with at most one beat behind it and
-``fab_tready`` low, until the slices are on and its eye is armed.
+``fab_tready`` low, until the slices are on and its eye is armed. Beats of an
+aborted frame that are still in the port buffer are discarded and set
+``FLAGS.stray_beat``.
+
+``FLAGS.input_error`` and ``FLAGS.stray_beat`` are set when the beat leaves
+the port buffer, which can be many cycles after the port took it while the
+slices hold their credits. A wrong eye bit is flagged when its frame is
+admitted.
 
 Output
 ~~~~~~
@@ -433,6 +450,20 @@ falling after an earlier ``rail_off_req`` is never taken as on. It then drops
 starts the slices (state 3, 27 ``clk_core`` cycles). A frame is admitted in
 state 4 only.
 
+In state 1 the unit takes ``rail_good`` as low only in samples taken 31 or
+more ``clk_core`` cycles after ``rail_off_req`` rose, so that neither the
+synchroniser's older samples nor a low that began before the rise is taken as
+the PMIC's answer. State 1 therefore ends no sooner than 33 cycles after
+``rail_off_req`` rose. The PMIC must switch VDD_SW off and drop ``rail_good``
+after every rise of ``rail_off_req``, and switch it on after the fall. From
+20 ns after ``rail_off_req`` rises until it falls, a low of ``rail_good``
+lasts until ``rail_off_req`` falls.
+
+Each change of ``power_state`` comes within 3 ``clk_core`` cycles of its
+cause (a change of ``rail_good`` through the two-flop synchroniser, a ``CTRL``
+write, the end of the start-up or of a drain). The one exception is the end
+of state 1, which also waits for the 33 cycles above.
+
 Power-down. With ``fov_enable`` cleared in state 4 or 3, the unit drains (state
 5) until no frame is in progress, then clamps the slices, resets them, stops
 their clocks and raises ``rail_off_req`` (state 0). A frame in progress ends
@@ -457,8 +488,12 @@ again by the same sequence.
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a synchroniser in
-its own domain. While a reset is low, the port behind it accepts nothing:
+Both resets are asynchronous at their pins. ``rst_core_n`` resets the
+``clk_core`` logic at once and is released through a two-flop synchroniser.
+In ``clk_reg``, and where ``rst_reg_n`` reaches the core end of the register
+handshake, each reset passes a two-flop synchroniser both ways, so that
+logic takes it at the second or third edge after the pin falls. While a reset
+is low, the port behind it accepts nothing:
 ``fab_tready`` is low at every rising edge of ``clk_core`` that comes 440 ps
 or more after ``rst_core_n`` falls, and ``reg_ack`` is low at every rising
 edge of ``clk_reg`` that comes 2.75 ns or more after either reset falls. No
@@ -596,8 +631,7 @@ Maps and frames
        ``START`` arms the eye's next frame, with the settings of this moment.
        Eyes alternate, so that frame comes after the other eye's next one.
      - rates (after the frame's input has ended); meeting during its input
-   * - ``START`` of an eye in the cycle in which its start-of-frame beat is
-       accepted
+   * - ``START`` of an eye in the cycle in which its frame is admitted
      - The arm is still set in that cycle, so the ``START`` is ignored. A
        ``START`` written after ``STATUS`` has shown the eye's armed bit at 0
        always arms.
@@ -617,9 +651,9 @@ Maps and frames
        progress. Here the beat is a beat of the frame in progress and counts
        against its strip.
      - meeting
-   * - A start-of-frame beat accepted in the cycle of an abort
-     - The beat belongs to the aborted frame and uses up its eye's arm. The
-       frame is dropped, and ``STATUS`` shows the eye not armed.
+   * - A frame admitted in the cycle of an abort
+     - The frame counts as the aborted one and uses up its eye's arm. It is
+       dropped, and ``STATUS`` shows the eye not armed.
      - meeting
 
 Power and rail
@@ -665,7 +699,10 @@ Power and rail
    * - A drain ends in the cycle in which its time-out runs out, or in which
        synchronised ``rail_good`` falls
      - Against the time-out the drain ends normally, with no abort. Against
-       ``rail_good`` the abort wins and ``FLAGS.aborted`` is set.
+       ``rail_good`` the abort wins and ``FLAGS.aborted`` is set. That cycle
+       is not seen at the ports. A time-out that runs out within 3
+       ``clk_core`` cycles after the frame's last display beat is taken may
+       end the drain normally or abort.
      - meeting
    * - ``rail_good`` falls in state 4 during a frame
      - Abort.
@@ -677,7 +714,10 @@ Power and rail
      - meeting
    * - A low pulse on ``rail_good`` in state 3, 4 or 5
      - A low level that lasts more than one ``clk_core`` period (740.7 ps)
-       always aborts. A shorter one may or may not.
+       always aborts. A shorter one may or may not. After an abort the pulse
+       must end within 20 ns of the rise of ``rail_off_req`` (see Power and
+       sequencing), and the frame admitted after the next power-up is sent
+       whole.
      - meeting
    * - A ``CTRL`` write or a ``FLAGS`` clear in the cycle of an abort
      - The abort takes the unit to state 0 first. ``fov_enable`` is then
@@ -710,7 +750,8 @@ Display
        line while the slices are off and the rest after the power-up)
    * - ``disp_ready`` low when ``rst_core_n`` falls
      - The port stops at once. ``disp_valid`` falls at one of the next two
-       ``clk_core`` edges, and the waiting beat is lost.
+       ``clk_core`` edges, and the waiting beat is lost. A beat taken at those
+       two edges belongs to the cut line, and its data is not defined.
      - meeting
 
 Resets in traffic

@@ -349,17 +349,32 @@ comes back the same way. The held bits are bounded by one ``clk_core`` period
 so that they settle before the toggle arrives. ``rail_good`` has a two-flop
 synchroniser.
 
-Each reset asserts asynchronously and is released through a synchroniser in
-its own domain (``fru_reset_sync``). Everything behind it uses a synchronous
-reset, because no ASAP7 scan flop has an asynchronous one. Each reset is also
-synchronised into the other domain to clear both ends of the handshake, and
-``fab_tready`` and ``reg_ack`` are gated by the asynchronously asserted
-resets. All synchronisers assert at once, so a reset reaches both ends of
-the handshake together, and the synchronous resets act at the next edge of
-each clock. The 40 ns minimum of the interface is eight ``clk_reg`` cycles,
-so every flop behind either reset sees several edges in reset, the crossing
-synchronisers included. The slice's ``rst_n`` comes from the sequencer and is
-already synchronous.
+Every flop behind a reset uses a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. The resets reach them through ``fru_reset_sync``
+in two forms. The core reset in ``clk_core`` asserts at once (its two stages
+are cleared by the pin) and is released after two edges, so the display port
+stops and the clamps close within two edges of the pin. Its fall can come at
+any phase of ``clk_core``, so at the first edge after it some flops can take
+the reset and others their next value, and one can go metastable. Everything
+in ``clk_core`` is reset by it except the maps, the output buffers and the
+staging register, so only the SRAMs are exposed. Their chip and write enables
+are ANDed with the synchroniser's output itself (``rst_n``), which has no flop
+between it and the pin. The pin bounds every path from it to one period, so
+the gate is closed before the second edge after the fall, and the only access
+that a reset can cut is the one that the first edge starts from a
+consistent state.
+
+The ``clk_reg`` front end (``rst_reg_n`` and, synchronised into ``clk_reg``,
+``rst_core_n``) and the core end of the handshake under ``rst_reg_n`` use the
+other form, with both edges through two flops and no asynchronous clear. The
+register file, which ``rst_reg_n`` does not reset, therefore sees its writers
+reset at one edge, so no write is cut or made from a half-reset decode. A
+reset from either pin takes two or three edges to reach that logic, while
+``fab_tready`` and ``reg_ack`` are gated by the pins themselves. The 40 ns
+minimum of the interface is eight ``clk_reg`` cycles, so every flop behind
+either reset sees several edges in reset, the crossing synchronisers
+included. The slice's ``rst_n`` comes from the sequencer and is already
+synchronous.
 
 =========  ============================================================
 mode       what it times
@@ -463,7 +478,8 @@ and mapped onto the plain AND cell.
 The sequencer steps through the states given in the interface's Power and
 sequencing section. It leaves reset with the slices clamped, in reset and with
 their clocks stopped by a clock gate per slice in the top. On power-up it waits
-for the rail, starts the slice clocks, holds the slice reset for a fixed count,
+for the rail to fall, looking at ``rail_good`` only from 32 cycles after
+``rail_off_req`` rose, then for it to rise, and starts the slice clocks, holds the slice reset for a fixed count,
 releases it, opens the clamps, reloads the credit counters, flushes the
 top-side state of each slice and replays the configuration under normal
 credits. Only then are fabric beats admitted and line grants given. Power-down
