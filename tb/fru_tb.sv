@@ -179,6 +179,42 @@ module fru_tb;
     end
   endtask
 
+  // A PMIC that answers every rise of rail_off_req, however short the high,
+  // with a whole off-on cycle: rail_good falls pmic_off_ns after the rise and
+  // rises pmic_on_ns after rail_off_req is low with no switch-off still due
+  bit  pmic_cycling;
+  real pmic_off_ns;
+  real pmic_on_ns;
+  int  pmic_offs_due;
+
+  initial begin
+    pmic_cycling = 1'b0;
+    pmic_offs_due = 0;
+  end
+
+  always @(posedge rail_off_req) begin
+    if (pmic_cycling) begin
+      pmic_offs_due++;
+      fork
+        begin
+          #(pmic_off_ns);
+          rail_good = 1'b0;
+          pmic_offs_due--;
+        end
+      join_none
+    end
+  end
+
+  task automatic run_cycling_pmic();
+    while (pmic_cycling) begin
+      wait (!pmic_cycling || (rail_off_req === 1'b0 && rail_good === 1'b0 && pmic_offs_due == 0));
+      if (pmic_cycling) begin
+        #(pmic_on_ns);
+        if (pmic_cycling && rail_off_req === 1'b0 && pmic_offs_due == 0) rail_good = 1'b1;
+      end
+    end
+  endtask
+
   // Register port host
 
   bit        reg_busy;
@@ -2021,6 +2057,79 @@ module fru_tb;
     wait_power_state(STATE_ON, 20000.0);
   endtask
 
+  // A pulse in state 4 low at exactly three clk_core edges, with the left eye
+  // armed and no frame in progress. It aborts, and the PMIC, which saw
+  // rail_off_req rise, switches the rail off 150 to 200 ns later. The unit
+  // must wait for that off in state 1, so that the frame sent after the abort
+  // runs whole once the rail is back.
+  task automatic meeting_pulse_pmic(frame_record base);
+    frame_record frame;
+    bit          seen;
+    longint      abort_rise;
+    longint      since;
+
+    open_case("pulse_pmic");
+    configure(base);
+    start(1'b0);
+    reg_expect(ADDR_STATUS, 32'h14, 32'h3F, "pulse_pmic: on, left eye armed, no frame");
+    expect_flags(32'd0, "pulse_pmic: before the pulse");
+
+    pmic_off_ns = 150.0 + real'(test_random.range(0, 50));
+    pmic_on_ns = 100.0;
+    pmic_manual = 1'b1;
+    pmic_cycling = 1'b1;
+    fork
+      run_cycling_pmic();
+    join_none
+
+    // Low from 640 ps before edge n to 300 ps after edge n + 2
+    @(posedge clk_core);
+    #(core_period_ns - 0.64);
+    rail_good = 1'b0;
+    rail_drop_cycle = cycle;
+    repeat (3) @(posedge clk_core);
+    #0.3;
+    rail_good = 1'b1;
+    wait_rail_off(1'b1, 12, "pulse_pmic: pulse low at three edges", seen);
+    @(posedge clk_core);
+    #0.01;
+    abort_rise = rail_off_rise_cycle;
+    $display("note: pulse_pmic: rail_off_req rose %0d cycles after the fall of rail_good, PMIC off after %0.0f ns",
+             abort_rise - rail_drop_cycle, pmic_off_ns);
+    frame = clone_frame(base, "pulse_pmic");
+    send_frame(frame, 1'b1);
+    expect_flags(FLAG_ABORTED, "pulse_pmic: the pulse aborts");
+    clear_flags(FLAG_ABORTED, "pulse_pmic");
+
+    // The frame must end with no second rise of rail_off_req
+    since = cycle;
+    while (!frame.output_done && rail_off_rise_cycle == abort_rise && !stalled_since(since)) @(posedge clk_core);
+    if (rail_off_rise_cycle != abort_rise) begin
+      bench_fail($sformatf("rail_off_req rose again %0d cycles after the abort, frame %0d at line %0d with %0d of %0d beats taken",
+                           rail_off_rise_cycle - abort_rise, frame.id, frame.line, frame.accepted, frame.beats));
+      frame.abortable = 1'b1;
+      flush_frame(frame, 0);
+      wait_power_state(STATE_ON, 20000.0);
+      wait_input(frame);
+      close_aborted();
+      clear_flags(32'h7, "pulse_pmic: after the second abort");
+    end else if (!frame.output_done) begin
+      bench_fail($sformatf("no progress: frame %0d at line %0d, %0d of %0d input beats accepted",
+                           frame.id, frame.line, frame.accepted, frame.beats));
+    end else begin
+      $display("note: pulse_pmic: rail_off_req fell %0d cycles and the last display beat was taken %0d cycles after the abort",
+               rail_off_fall_cycle - abort_rise, frame.output_done_cycle - abort_rise);
+      expect_flags(32'd0, "pulse_pmic: one abort only");
+    end
+
+    // Hand the rail back to the level-following PMIC once every off is done
+    wait (pmic_offs_due == 0);
+    wait_power_state(STATE_ON, 20000.0);
+    pmic_cycling = 1'b0;
+    pmic_manual = 1'b0;
+    rail_drop_cycle = -1;
+  endtask
+
   // CTRL writes and FLAGS clears at points across an abort
   task automatic meeting_write_at_abort();
     bit [31:0] flags;
@@ -2753,6 +2862,7 @@ module fru_tb;
     fork meeting_staging(); join
     fork meeting_flags(); join
     fork meeting_rail_states(ctrl_latency); join
+    fork meeting_pulse_pmic(base); join
     fork meeting_write_at_abort(); join
     fork restart(); join
     fork meeting_drains(base); join

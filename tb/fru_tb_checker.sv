@@ -93,9 +93,33 @@ module fru_tb_checker (
     end
   end
 
-  // The PMIC may only be asked for the rail again once it has reported it off
+  // The PMIC may only be asked for the rail again once it has reported it off.
+  // Its answer is a low at an edge 31 or more cycles after rail_off_req rose,
+  // because earlier samples can predate the rise, and a low pulse that caused
+  // the rise may end before the PMIC switches off.
+  int rail_off_edges;
+  bit rail_off_answered;
+
+  initial begin
+    rail_off_edges = 0;
+    rail_off_answered = 1'b0;
+  end
+
+  always @(posedge rail_off_req) begin
+    rail_off_edges = 0;
+    rail_off_answered = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (rail_off_req === 1'b1) rail_off_edges++;
+    if (rail_off_req === 1'b1 && rail_off_edges >= 31 && rail_good === 1'b0) rail_off_answered = 1'b1;
+  end
+
   always @(negedge rail_off_req) begin
-    if (enable && rail_good !== 1'b0) begin
+    if (enable && !rail_off_answered) begin
+      bench_fail($sformatf("rail_off_req fell %0d cycles after it rose, and rail_good was not low at any edge from 31 cycles after the rise",
+                           rail_off_edges));
+    end else if (enable && rail_good !== 1'b0) begin
       bench_fail("rail_off_req fell while rail_good was still high");
     end
   end
