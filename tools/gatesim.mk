@@ -118,4 +118,77 @@ gatesim-placed-netlists:
 	    > $(GATESIM)/placed/$$level.log 2>&1 || { tail -5 $(GATESIM)/placed/$$level.log; exit 1; }; \
 	done
 
+# Reset sweep: rst_core_n falls in 10 ps steps across the edges of a half-1 MAP_DATA write
+# on the final top, timed by its extracted delays at the slow corner. Another build is swept
+# with TOP_NETLIST (its .odb and .spef beside it) and SLICE_SLOW_LIB.
+TOP_DB ?= $(basename $(TOP_NETLIST)).odb
+TOP_SPEF ?= $(basename $(TOP_NETLIST)).spef
+SLICE_SLOW_LIB ?= build/fru_slice/fru_slice_slow.lib
+RESET_SWEEP_DIR ?= $(GATESIM)/reset_sweep
+RESET_SWEEP_ARGS ?=
+RESET_SWEEP_TIMEOUT_S ?= 1200
+
+# On the final layouts of commits 7083163 and c3eccc3, at the slow corner, the core reset
+# reaches the D pin of map_req 80 to 115 ps before those of map_pointer[1] and [9], and
+# map_pointer[0] 30 to 45 ps before them. A fall that leaves map_req set therefore leaves the
+# pointer whole, and one that clears bit 1 or 9 also clears bit 0, which makes the access a
+# half-0 write into the staging register. The skewed sweep delays the D pins of map_req and
+# map_pointer[0] by 150 ps, which turns that order round as another reset tree could.
+RESET_SWEEP_SKEWED = u_regs.map_req u_regs.map_pointer[0]
+RESET_SWEEP_SKEW_PS ?= 150
+
+# The kit's models keep their specify blocks here, without the 10 ps flop outputs
+GATESIM_TIMED_CELLS = $(foreach vt,R L SL,$(GATESIM)/timed_cells/asap7_$(vt).v)
+
+$(GATESIM)/timed_cells/asap7_%.v:
+	@mkdir -p $(@D)
+	for file in $(GATESIM_CELL_FILES); do \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(GATESIM_KIT)/stdcell/asap7sc7p5t_$$file.v || exit 1; \
+	done > $@.new
+	for cell in $(GATESIM_PHYSICAL); do echo "module $${cell}_ASAP7_75t_$*; endmodule"; done >> $@.new
+	mv $@.new $@
+
+# Timing checks are off, because the first stage of every synchroniser samples an
+# asynchronous pin on purpose and would turn unknown at each violation. The slices are a
+# stub with their outputs at 0, since VDD_SW stays off and the clamps hold throughout, and
+# the 284 IOPATH rows of the slices' own arcs stay unapplied.
+reset_sweep_run = timeout $(RESET_SWEEP_TIMEOUT_S) $(SIM_EXE) sim --threads $(GATESIM_THREADS) +notimingchecks \
+  --seed $(GATESIM_SEED) -sdf_macro fakeram_256x64,fakeram_256x128,fakeram7_256x256 \
+  $(GATESIM_TIMED_CELLS) $(GATESIM_RAMS) rtl/common/fru_pkg.sv scripts/gatesim/slice_stub.sv $(TOP_NETLIST) \
+  scripts/gatesim/reset_sweep_tb.sv --top reset_sweep_tb
+
+# $(call reset_sweep,FOLDER,SKEWED_REGISTERS)
+define reset_sweep
+	@for file in $(TOP_NETLIST) $(TOP_DB) $(TOP_SPEF) $(SLICE_SLOW_LIB); do \
+	  [ -f $$file ] || { echo "FAIL $@: no input $$file"; exit 1; }; done
+	@mkdir -p $(1)
+	@start=$$(date +%s); \
+	libraries="$$($(call orfs,fru_top) print-WC_NLDM_LIB_FILES print-MACRO_LIBS | sed 's/^[A-Z_]*: //')"; \
+	[ $$(echo $$libraries | wc -w) -ge 4 ] || { echo "FAIL $@: no slow-corner libraries from the flow"; exit 1; }; \
+	SDF_LIBERTY="$$libraries $(SLICE_SLOW_LIB)" SDF_DB=$(TOP_DB) SDF_SPEF=$(TOP_SPEF) SDF_SDC=constraints/fru_top.sdc \
+	  SDF_FILE=$(1)/fru_top.sdf $(PNR_EXE) -exit -no_init -threads $(GATESIM_THREADS) \
+	  scripts/gatesim/write_sdf.tcl > $(1)/sdf.log 2>&1; \
+	grep -qx 'write_sdf: done' $(1)/sdf.log || { tail -5 $(1)/sdf.log; echo "FAIL $@: no SDF written"; exit 1; }; \
+	echo "note: SDF written in $$(( $$(date +%s) - start )) s"
+	$(if $(2),@python3 scripts/gatesim/skew_sdf.py --netlist $(TOP_NETLIST) --design fru_top \
+	  --delay-ps $(RESET_SWEEP_SKEW_PS) --out $(1)/skew.sdf $(foreach register,$(2),'$(register)'))
+	@start=$$(date +%s); $(reset_sweep_run) -sdf max:reset_sweep_tb.dut=$(1)/fru_top.sdf \
+	  $(if $(2),-sdf max:reset_sweep_tb.dut=$(1)/skew.sdf) $(RESET_SWEEP_ARGS) > $(1)/run.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|note|RESET SWEEP)' $(1)/run.log; \
+	[ $$status -eq 124 ] && echo "FAIL $@: time-out after $(RESET_SWEEP_TIMEOUT_S) s"; \
+	echo "note: reset sweep took $$(( $$(date +%s) - start )) s, simulator exit $$status"; \
+	for sdf in $(1)/fru_top.sdf $(if $(2),$(1)/skew.sdf); do \
+	  grep -E "^\[sdf\] $$sdf .*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\).* 0 unresolved.*parse errors 0" \
+	    $(1)/run.log > /dev/null || { echo "FAIL $@: $$sdf did not annotate the netlist"; exit 1; }; \
+	done; \
+	[ $$status -eq 0 ] && grep -qx 'RESET SWEEP PASS' $(1)/run.log
+endef
+
+.PHONY: reset-sweep reset-sweep-skewed
+reset-sweep: $(GATESIM_TIMED_CELLS) $(GATESIM_RAMS)
+	$(call reset_sweep,$(RESET_SWEEP_DIR),)
+
+reset-sweep-skewed: $(GATESIM_TIMED_CELLS) $(GATESIM_RAMS)
+	$(call reset_sweep,$(RESET_SWEEP_DIR)_skewed,$(RESET_SWEEP_SKEWED))
+
 .DEFAULT_GOAL := $(gatesim_default_goal)
