@@ -282,9 +282,143 @@ signoff-early: $(fru_slice_PLACED_DEF) $(fru_top_PLACED_DEF)
 	signoff run signoff/fru_slice.toml --early $(fru_slice_PLACED_DEF) --out build/signoff/early_fru_slice
 	signoff run signoff/fru_top.toml --early $(fru_top_PLACED_DEF) --out build/signoff/early_fru_top
 
-check-slack: $(fru_slice_PLACED_DEF) $(fru_top_PLACED_DEF)
-	python3 scripts/check_placed_slack.py fru_slice build/fru_slice/place_report.txt
-	python3 scripts/check_placed_slack.py fru_top build/fru_top/place_report.txt
+# Slack after placement with ideal clocks, and on each level's final database with its
+# extraction, held to zero or to the figure of its row in signoff/pending. LAYOUT_BUILD can
+# name another build folder, whose layout is then read in place of this one's.
+LAYOUT_BUILD ?= build
+ROUTED_DIR = build/checks/routed
+ROUTED_BAD = build/checks/routed_bad
+routed_build = $(abspath $(LAYOUT_BUILD))/$(1)
+routed_reports = $(call routed_build,$(1))/orfs/reports/asap7/$(1)/base
+routed_logs = $(call routed_build,$(1))/orfs/logs/asap7/$(1)/base
+
+.PHONY: check-routed check-routed-bad
+check-slack: $(LAYOUT_BUILD)/fru_slice/placed.def $(LAYOUT_BUILD)/fru_top/placed.def
+	status=0; \
+	for level in fru_slice fru_top; do \
+	  python3 scripts/check_placed_slack.py $$level $(LAYOUT_BUILD)/$$level/place_report.txt || status=1; \
+	done; \
+	exit $$status
+
+# One timing session for each corner, since a session with both picks the port budgets'
+# reference register over both. $(call routed_timing,LEVEL,CORNER,SDC,SPEF,OUT) writes
+# OUT_CORNER.txt (figures), .paths and .log.
+routed_timing = start=$$SECONDS; rm -f $(5)_$(2).txt; \
+  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/routed_timing.tcl CORNERS=$(2) \
+    TIMING_DB=$(call routed_build,$(1))/final.odb TIMING_SPEF=$(abspath $(4)) TIMING_SDC=$(abspath $(3)) \
+    TIMING_FIGURES=$(abspath $(5))_$(2).txt TIMING_PATHS=$(abspath $(5))_$(2).paths \
+    RUN_LOG_NAME_STEM=$(notdir $(patsubst %/,%,$(dir $(5))))_$(notdir $(5))_$(2) \
+    $(if $(filter fru_top,$(1)),BLOCK_SLOW_LIBS=$(call routed_build,fru_slice)/fru_slice_slow.lib \
+      BLOCK_FAST_LIBS=$(call routed_build,fru_slice)/fru_slice_fast.lib) \
+    > $(5)_$(2).log 2>&1 || { echo "timing $(1) $(2): the session failed"; rm -f $(5)_$(2).txt; }; \
+  echo "timing $(1) $(2): $$(( SECONDS - start )) s, $(5)_$(2).log"
+
+# Both corners of a level on its own constraints and extraction
+routed_corners = for corner in slow fast; do \
+    $(call routed_timing,$(1),$$corner,constraints/$(1).sdc,$(call routed_build,$(1))/final.spef,$(2)/$(1)); \
+  done
+
+# $(call check_routed,LEVEL,FIGURES) with the level's router report and logs; options
+# given after it replace these
+check_routed = python3 scripts/check_routed.py $(1) --timing $(2)_slow.txt $(2)_fast.txt \
+  --route-report $(call routed_reports,$(1))/5_route_drc.rpt --route-log $(call routed_logs,$(1))/5_2_route.log \
+  $(if $(filter fru_top,$(1)),--eco-log $(call routed_build,fru_top)/eco.log)
+
+check-routed: $(LAYOUT_BUILD)/fru_slice/final.def $(LAYOUT_BUILD)/fru_top/final.def
+	mkdir -p $(ROUTED_DIR)
+	status=0; \
+	$(call routed_corners,fru_slice,$(ROUTED_DIR)); \
+	$(call check_routed,fru_slice,$(ROUTED_DIR)/fru_slice) || status=1; \
+	$(call routed_corners,fru_top,$(ROUTED_DIR)); \
+	$(call check_routed,fru_top,$(ROUTED_DIR)/fru_top) || status=1; \
+	exit $$status
+
+# $(call routed_bad_case,NAME,LINE,COMMAND): the check must fail, with a line FAIL LINE
+routed_bad_case = if $(3) > $(ROUTED_BAD)/$(1).log 2>&1; then \
+    echo "FAIL check-routed-bad: the check passed $(1)"; status=1; \
+  elif grep -E "^FAIL $(2)" $(ROUTED_BAD)/$(1).log; then \
+    echo "PASS check-routed-bad: $(1) fails as it must"; \
+  else \
+    echo "FAIL check-routed-bad: the check failed $(1), but not on $(2)"; status=1; \
+  fi
+
+# Spoiled inputs: the slice's clock period cut to 600 ps, its hold uncertainty raised to
+# 60 ps, the top's wire capacitance made four times larger, one net taken out of the slice's
+# extraction, router reports and logs with markers, and rows of signoff/pending that the
+# figures break
+check-routed-bad: $(LAYOUT_BUILD)/fru_slice/final.def $(LAYOUT_BUILD)/fru_top/final.def
+	rm -rf $(ROUTED_BAD)
+	mkdir -p $(ROUTED_BAD)
+	sed 's/^  set period 740.7$$/  set period 600.0/' constraints/fru_slice.sdc > $(ROUTED_BAD)/period.sdc
+	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 60 /' constraints/fru_slice.sdc \
+	  > $(ROUTED_BAD)/hold.sdc
+	grep -q '^  set period 600.0$$' $(ROUTED_BAD)/period.sdc
+	grep -q '^set_clock_uncertainty -hold 60 ' $(ROUTED_BAD)/hold.sdc
+	awk '/^\*CAP/ { capacitance = 1; print; next } /^\*/ { capacitance = 0 } capacitance && NF >= 3 { $$NF = $$NF * 4 } { print }' \
+	  $(call routed_build,fru_top)/final.spef > $(ROUTED_BAD)/capacitance.spef
+	! cmp -s $(call routed_build,fru_top)/final.spef $(ROUTED_BAD)/capacitance.spef
+	awk '/^\*D_NET/ && !dropped { skip = 1; dropped = 1 } skip { if (/^\*END/) skip = 0; next } { print }' \
+	  $(call routed_build,fru_slice)/final.spef > $(ROUTED_BAD)/one_net_less.spef
+	! cmp -s $(call routed_build,fru_slice)/final.spef $(ROUTED_BAD)/one_net_less.spef
+	: > $(ROUTED_BAD)/clean.rpt
+	printf 'violation type: Short\n\tsrcs: net:spoiled_a net:spoiled_b\n\tbbox = (10.0000, 10.0000) - (10.0180, 10.0240) on Layer M3\n' \
+	  > $(ROUTED_BAD)/one_marker.rpt
+	echo 'summary: none' > $(ROUTED_BAD)/unread.rpt
+	for left in 0 1; do \
+	  sed "s/^post_route: [0-9]* router markers left$$/post_route: $$left router markers left/" \
+	    $(call routed_logs,fru_slice)/5_2_route.log > $(ROUTED_BAD)/route_$$left.log; \
+	  grep -q "^post_route: $$left router markers left$$" $(ROUTED_BAD)/route_$$left.log || exit 1; \
+	done
+	sed 's/^eco: [0-9]* router markers left$$/eco: 2 router markers left/' $(call routed_build,fru_top)/eco.log \
+	  > $(ROUTED_BAD)/spoiled_eco.log
+	grep -q '^eco: 2 router markers left$$' $(ROUTED_BAD)/spoiled_eco.log
+	placed=$$(awk '$$1 == "wns" && $$2 == "max" { printf "%.1f", $$3 + 10 }' $(LAYOUT_BUILD)/fru_slice/place_report.txt); \
+	{ grep -v '^placed_setup_fru_slice ' signoff/pending; echo "placed_setup_fru_slice  $$placed ps"; } \
+	  > $(ROUTED_BAD)/placed_row.pending; \
+	grep "^placed_setup_fru_slice  -*[0-9]" $(ROUTED_BAD)/placed_row.pending
+	{ cat signoff/pending; echo 'routed_setup_fru_slice  -20.0 ps at the slow corner'; } > $(ROUTED_BAD)/routed_row.pending
+	{ cat signoff/pending; echo 'routed_setup_fru_slice  -300.0 ps at the slow corner'; } > $(ROUTED_BAD)/improved_row.pending
+	{ cat signoff/pending; echo 'routed_slack_fru_slice  -5.0 ps'; } > $(ROUTED_BAD)/unknown_row.pending
+	{ cat signoff/pending; echo 'route_markers_fru_top  two left after routing'; } > $(ROUTED_BAD)/no_figure.pending
+	$(call routed_corners,fru_slice,$(ROUTED_BAD))
+	$(call routed_corners,fru_top,$(ROUTED_BAD))
+	for corner in slow fast; do \
+	  $(call routed_timing,fru_slice,$$corner,$(ROUTED_BAD)/period.sdc,$(call routed_build,fru_slice)/final.spef,$(ROUTED_BAD)/period); \
+	  $(call routed_timing,fru_slice,$$corner,$(ROUTED_BAD)/hold.sdc,$(call routed_build,fru_slice)/final.spef,$(ROUTED_BAD)/hold); \
+	  $(call routed_timing,fru_top,$$corner,constraints/fru_top.sdc,$(ROUTED_BAD)/capacitance.spef,$(ROUTED_BAD)/capacitance); \
+	  $(call routed_timing,fru_slice,$$corner,constraints/fru_slice.sdc,$(ROUTED_BAD)/one_net_less.spef,$(ROUTED_BAD)/one_net_less); \
+	done
+	head -4 $(ROUTED_BAD)/fru_slice_fast.txt > $(ROUTED_BAD)/cut_fast.txt
+	@echo "A listed miss that improves passes"
+	$(call check_routed,fru_slice,$(ROUTED_BAD)/period) --pending $(ROUTED_BAD)/improved_row.pending \
+	  | tee $(ROUTED_BAD)/improved_row.log | grep '^PASS routed_setup_fru_slice: .*better than the listed'
+	@echo "Spoiled inputs, each of which must fail on its own row"
+	status=0; \
+	$(call routed_bad_case,period_cut,routed_setup_fru_slice: -[0-9.]+ ps,$(call check_routed,fru_slice,$(ROUTED_BAD)/period)); \
+	$(call routed_bad_case,hold_uncertainty,routed_hold_fru_slice: -[0-9.]+ ps,$(call check_routed,fru_slice,$(ROUTED_BAD)/hold)); \
+	$(call routed_bad_case,top_capacitance,routed_setup_fru_top: -[0-9.]+ ps,$(call check_routed,fru_top,$(ROUTED_BAD)/capacitance)); \
+	$(call routed_bad_case,one_net_less,routed_setup_fru_slice: .* without parasitics,$(call check_routed,fru_slice,$(ROUTED_BAD)/one_net_less)); \
+	$(call routed_bad_case,cut_figures,routed_hold_fru_slice: .* lacks,$(call check_routed,fru_slice,$(ROUTED_BAD)/fru_slice) \
+	  --timing $(ROUTED_BAD)/fru_slice_slow.txt $(ROUTED_BAD)/cut_fast.txt); \
+	$(call routed_bad_case,one_marker,route_markers_fru_slice: 1 marker ,$(call check_routed,fru_slice,$(ROUTED_BAD)/fru_slice) \
+	  --route-report $(ROUTED_BAD)/one_marker.rpt --route-log $(ROUTED_BAD)/route_0.log); \
+	$(call routed_bad_case,unread_report,route_markers_fru_slice: .* can't be read,$(call check_routed,fru_slice,$(ROUTED_BAD)/fru_slice) \
+	  --route-report $(ROUTED_BAD)/unread.rpt); \
+	$(call routed_bad_case,no_report,route_markers_fru_slice: no router report,$(call check_routed,fru_slice,$(ROUTED_BAD)/fru_slice) \
+	  --route-report $(ROUTED_BAD)/missing.rpt); \
+	$(call routed_bad_case,last_pass,route_markers_fru_slice: 1 marker ,$(call check_routed,fru_slice,$(ROUTED_BAD)/fru_slice) \
+	  --route-report $(ROUTED_BAD)/clean.rpt --route-log $(ROUTED_BAD)/route_1.log); \
+	$(call routed_bad_case,eco_markers,eco_markers_fru_top: 2 markers,$(call check_routed,fru_top,$(ROUTED_BAD)/fru_top) \
+	  --eco-log $(ROUTED_BAD)/spoiled_eco.log); \
+	$(call routed_bad_case,placed_row,placed_setup_fru_slice: .* worse than the listed,python3 scripts/check_placed_slack.py fru_slice \
+	  $(LAYOUT_BUILD)/fru_slice/place_report.txt $(ROUTED_BAD)/placed_row.pending); \
+	$(call routed_bad_case,routed_row,routed_setup_fru_slice: .* worse than the listed,$(call check_routed,fru_slice,$(ROUTED_BAD)/period) \
+	  --pending $(ROUTED_BAD)/routed_row.pending); \
+	$(call routed_bad_case,unknown_row,routed_slack_fru_slice .* names no figure,$(call check_routed,fru_slice,$(ROUTED_BAD)/fru_slice) \
+	  --pending $(ROUTED_BAD)/unknown_row.pending); \
+	$(call routed_bad_case,no_figure,route_markers_fru_top .* gives no figure,$(call check_routed,fru_slice,$(ROUTED_BAD)/fru_slice) \
+	  --pending $(ROUTED_BAD)/no_figure.pending); \
+	exit $$status
 
 # Sign-off: both levels to GDS, the sign-off command on each, slice first, and the project's
 # own checks of what the command does not measure. Every step runs, and any failure fails.

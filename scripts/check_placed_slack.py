@@ -41,9 +41,13 @@ def read_pending(pending, prefixes, known):
     return rows, errors
 
 
+def markers(count):
+    return f"{int(count)} marker" if count == 1 else f"{int(count)} markers"
+
+
 def judge(key, measured, rows, higher_is_better, detail=""):
     """PASS or FAIL line for one figure, against zero or against its listed row."""
-    text = f"{measured:.1f} ps" if higher_is_better else f"{int(measured)} markers"
+    text = f"{measured:.1f} ps" if higher_is_better else markers(measured)
     if detail:
         text = f"{text} ({detail})"
     goal = 0.0
@@ -58,7 +62,7 @@ def judge(key, measured, rows, higher_is_better, detail=""):
             return True, f"PASS {key}: {text}"
         return False, f"FAIL {key}: {text}, and signoff/pending does not list {key}"
     listed = rows[key][0]
-    listed_text = f"{listed:.1f} ps" if higher_is_better else f"{int(listed)} markers"
+    listed_text = f"{listed:.1f} ps" if higher_is_better else markers(listed)
     if better(listed, measured):
         return False, f"FAIL {key}: {text}, worse than the listed {listed_text}"
     if met:
