@@ -447,7 +447,8 @@ signoff:
 .PHONY: ci ci-steps gatesim-models
 CI_STEPS = unit selftest latency bench-four-state signoff-function flow equiv-slice equiv-top \
   equiv-slice-final equiv-top-final \
-  check-slack check-floorplan check-floorplan-bad check-targets check-targets-bad scan-shift \
+  check-slack check-routed check-routed-bad check-floorplan check-floorplan-bad check-targets \
+  check-targets-bad scan-shift \
   scan-shift-bad signoff-early
 ci:
 	bash .ci/run
