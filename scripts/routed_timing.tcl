@@ -8,8 +8,8 @@ read_db $::env(TIMING_DB)
 # the mean arrival on the extracted clock tree
 read_spef $::env(TIMING_SPEF)
 
-# Only the layout mode is timed: it is the mode that the flow repairs, functional with
-# scan_en free and the scan inputs held to hold alone. The constraints take it when
+# Only the layout mode is timed, since it is the one that the flow repairs: functional, with
+# scan_en free and the scan inputs timed for hold only. The constraints take it when
 # SIGNOFF_MODE is unset. The other modes are left to the sign-off command.
 unset -nocomplain ::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
