@@ -425,7 +425,7 @@ check-routed-bad: $(LAYOUT_BUILD)/fru_slice/final.def $(LAYOUT_BUILD)/fru_top/fi
 SIGNOFF_ARGS ?= -j $(THREADS) --record
 OWN_CHECKS = latency scan-shift scan-shift-bad power-off power-off-bad flat-timing \
   check-targets check-targets-bad upf-check upf-check-bad ir-maps ir-slices ir-slices-bad check-ir-sum \
-  check-ir-sum-bad equiv-slice-final equiv-top-final
+  check-ir-sum-bad equiv-slice-final equiv-top-final reset-sweep reset-sweep-skewed
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 signoff-slice: route-slice
@@ -449,7 +449,7 @@ CI_STEPS = unit selftest latency bench-four-state signoff-function flow equiv-sl
   equiv-slice-final equiv-top-final \
   check-slack check-routed check-routed-bad check-floorplan check-floorplan-bad check-targets \
   check-targets-bad scan-shift \
-  scan-shift-bad signoff-early
+  scan-shift-bad reset-sweep signoff-early
 ci:
 	bash .ci/run
 
