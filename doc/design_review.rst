@@ -104,8 +104,9 @@ First review
    * - R6
      - A slice drains half a beat a clock with 8 credits over a loop of
        about 7 cycles. In raster order a full-rate row is four runs of 128
-       beats and takes about 984 cycles, 4.16 pixels a clock against the
-       6.214 needed.
+       beats, each drained at about 2.9 clocks a beat (odd rows wait for tap
+       reads), so a row takes about 1,460 cycles, 2.8 pixels a clock against
+       the 6.214 needed.
      - medium
      - The interface asks for the strips in rotation with at most 8
        consecutive beats to one strip. Other orders work at lower rate.

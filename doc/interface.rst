@@ -719,6 +719,13 @@ Power and rail
        sequencing), and the frame admitted after the next power-up is sent
        whole.
      - meeting
+   * - A low pulse on ``rail_good`` in state 4 that is low at three edges,
+       with the PMIC switching VDD_SW off after the rise of ``rail_off_req``
+     - The pulse aborts. The unit stays in state 1 until it sees the PMIC's
+       off (see Power and sequencing), so the frame admitted after the next
+       power-up is sent whole, with no second abort.
+     - meeting (the PMIC switches off 150 to 200 ns after every rise of
+       ``rail_off_req``)
    * - A ``CTRL`` write or a ``FLAGS`` clear in the cycle of an abort
      - The abort takes the unit to state 0 first. ``fov_enable`` is then
        looked at in state 0, so the unit powers up again if it is set. A

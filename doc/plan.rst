@@ -174,10 +174,16 @@ rotation with at most 8 consecutive beats to one strip. A halo beat needs no
 SRAM write and drains in one clock, so a run with a halo beat at each end
 costs at most one stall cycle.
 
-Raster order still works, at about half speed. A full-rate input row is then
-four runs of 128 beats. Each run sends 8 beats at one a clock and the remaining
-120 at the drain rate of one per two clocks, about 246 cycles, so the row takes
-about 984 cycles for 4096 pixels, or 4.16 pixels a clock.
+Raster order still works, at about a third of the speed. A full-rate input
+row is then four runs of 128 beats, and each slice takes its run at its own
+drain rate while the other three wait. A beat of an even coarse row drains in
+two clocks. A beat of an odd row also reads back the row above for the
+decimator, in the same cycles, and the tap reads of the line that the slice is
+producing meanwhile win that bank in about 1.75 clocks of each such beat. A
+run then takes about 128 x 2.9 = 370 cycles and a row about 1,460 cycles for
+4096 pixels, or 2.8 pixels a clock. In rotation a slice is asked for a quarter
+of that rate, so the same waits cost no throughput. (The figures come from the
+measurement in ``runs/raster_throughput.rst``.)
 
 Line buffers
 ~~~~~~~~~~~~
