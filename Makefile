@@ -45,6 +45,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOL) NUM_CO
 orfs_route = $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/route.mk
 results = build/$(1)/orfs/results/asap7/$(1)/base
 logs = build/$(1)/orfs/logs/asap7/$(1)/base
+reports = build/$(1)/orfs/reports/asap7/$(1)/base
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(call pnr_script,$(FLOW_HOME)/scripts/write_def.tcl)
 
 # A stage runs again when the content of what it reads changes, not its date. Each stage
@@ -125,6 +126,8 @@ build/$(1)/routed.odb: build/$(1)/stamps/route.digest
 	cp build/$(1)/cts.sdc $$(call results,$(1))/4_cts.sdc
 	$$(call orfs_route,$(1)) do-route
 	cp $$(call results,$(1))/5_route.sdc build/$(1)/routed.sdc
+	cp $$(call reports,$(1))/5_route_drc.rpt build/$(1)/route_drc.rpt
+	cp $$(call logs,$(1))/5_2_route.log build/$(1)/route.log
 	cp $$(call results,$(1))/5_route.odb $$@
 
 # Final database, netlist, parasitics and GDS, from the routed database or its ECO
@@ -289,8 +292,6 @@ LAYOUT_BUILD ?= build
 ROUTED_DIR = build/checks/routed
 ROUTED_BAD = build/checks/routed_bad
 routed_build = $(abspath $(LAYOUT_BUILD))/$(1)
-routed_reports = $(call routed_build,$(1))/orfs/reports/asap7/$(1)/base
-routed_logs = $(call routed_build,$(1))/orfs/logs/asap7/$(1)/base
 
 .PHONY: check-routed check-routed-bad
 check-slack: $(LAYOUT_BUILD)/fru_slice/placed.def $(LAYOUT_BUILD)/fru_top/placed.def
@@ -321,7 +322,7 @@ routed_corners = for corner in slow fast; do \
 # $(call check_routed,LEVEL,FIGURES) with the level's router report and logs; options
 # given after it replace these
 check_routed = python3 scripts/check_routed.py $(1) --timing $(2)_slow.txt $(2)_fast.txt \
-  --route-report $(call routed_reports,$(1))/5_route_drc.rpt --route-log $(call routed_logs,$(1))/5_2_route.log \
+  --route-report $(call routed_build,$(1))/route_drc.rpt --route-log $(call routed_build,$(1))/route.log \
   $(if $(filter fru_top,$(1)),--eco-log $(call routed_build,fru_top)/eco.log)
 
 check-routed: $(LAYOUT_BUILD)/fru_slice/final.def $(LAYOUT_BUILD)/fru_top/final.def
@@ -366,7 +367,7 @@ check-routed-bad: $(LAYOUT_BUILD)/fru_slice/final.def $(LAYOUT_BUILD)/fru_top/fi
 	echo 'summary: none' > $(ROUTED_BAD)/unread.rpt
 	for left in 0 1; do \
 	  sed "s/^post_route: [0-9]* router markers left$$/post_route: $$left router markers left/" \
-	    $(call routed_logs,fru_slice)/5_2_route.log > $(ROUTED_BAD)/route_$$left.log; \
+	    $(call routed_build,fru_slice)/route.log > $(ROUTED_BAD)/route_$$left.log; \
 	  grep -q "^post_route: $$left router markers left$$" $(ROUTED_BAD)/route_$$left.log || exit 1; \
 	done
 	sed 's/^eco: [0-9]* router markers left$$/eco: 2 router markers left/' $(call routed_build,fru_top)/eco.log \

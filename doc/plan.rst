@@ -914,8 +914,8 @@ checks each display beat against the model, and a port checker runs beside
 it. The checker fails ``fab_tready`` high at an edge 440 ps or more after
 ``rst_core_n`` falls, ``reg_ack`` high 2.75 ns or more after either reset
 falls, an unknown control output after reset, a display beat that changes or
-is withdrawn while ``disp_ready`` is low, and ``rail_off_req`` falling while
-``rail_good`` is still high.
+is withdrawn while ``disp_ready`` is low, and ``rail_off_req`` falling before
+``rail_good`` has been low at an edge 31 or more cycles after its rise.
 
 ``make bench`` runs the list below in two states, with every flop starting
 from a random value, and ``make bench-four-state`` runs the same list from
@@ -1020,10 +1020,12 @@ unknown values. The sign-off command runs it too, at both levels.
    * - ``meeting``
      - 1
      - One short directed sequence for each meeting point of the interface
-       that no other run drives (20 cases): register writes and reads that
+       that no other run drives (21 cases): register writes and reads that
        meet a change, ``START`` against a frame's start-of-frame beat, map
        writes against an armed frame, drains against time-outs and the
-       rail, ``disp_ready`` low across a drain and a core reset. A miss is
+       rail, a ``rail_good`` pulse low at three edges followed by the PMIC's
+       own off (``pulse_pmic``), ``disp_ready`` low across a drain and a core
+       reset. A miss is
        counted by case, so every case shows in the log, and fails the run
        at its end.
 
@@ -1053,10 +1055,21 @@ Our own scripts cover the rest:
 - flat timing across the hierarchy,
 - the floorplan check (utilisation, channel widths, keep-outs, pin sides,
   macro orientation, chains, routing layers and SLVT share),
-- the IR sum of both levels on each rail.
+- the IR sum of both levels on each rail,
+- a reset sweep on the final top netlist with its extracted delays at the
+  slow corner, in which ``rst_core_n`` falls in 10 ps steps across the edges
+  of a half-1 ``MAP_DATA`` write and both maps are then compared word by
+  word, once as laid out and once with the reset made to reach ``map_req``
+  and ``map_pointer[0]`` 150 ps later, which turns round the order in which
+  the reset tree reaches them.
 
 Sign-off runs at both levels, and CI runs the early checks and the flow
-through detailed routing at every level.
+through detailed routing at every level. CI fails on setup or hold slack
+below zero on each level's final database with its extraction, and on a
+marker left by the router after routing or after the top's ECO, unless
+``signoff/pending`` lists the miss, and then on a figure worse than the
+listed one (``make check-routed``, which ``make check-routed-bad`` shows
+failing on spoiled inputs).
 
 Mutants the ports do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
