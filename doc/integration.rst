@@ -8,7 +8,7 @@ on VDD. Coarse pixels come in on the north edge, raster lines leave on the
 south edge, and the register port, clocks and rail control are on the west
 end. These notes give what the chip team needs to place it, power it and
 test it. The ports and registers are specified in the Ankara-FRU interface,
-and the figures below come from the top's final layout, run r34, and the
+and the figures below come from the top's final layout, run r37, and the
 slice's, run r17, unless a row says otherwise.
 
 Outline
@@ -42,7 +42,7 @@ Pins
 
 Every signal pin sits on the die edge as a 0.024 x 0.084 um shape, on M4 along
 the west edge and on M5 along the north and south edges. The east edge has no
-pins. The positions are the pin centres of run r34's final layout.
+pins. The positions are the pin centres of run r37's final layout.
 
 =====  =====  ==========================================  =====================
 edge   layer  pins                                        span (um)
@@ -93,7 +93,7 @@ M8     H          power only
 M9     V          power only, the supply pins and the bump landings
 =====  =========  ===============================================================
 
-In run r34 no signal wire was drawn on M8 or M9. Inside the block a few
+In run r37 no signal wire was drawn on M8 or M9. Inside the block a few
 regions are kept free, which the layout already honours and the chip team
 needs only to know about: no top cell stands in the slice row, the channels
 between slices hold no cells, and the first 10 um of the north band above the
@@ -116,7 +116,7 @@ VSS; over each slice they carry VDD_SW and VSS alone, a 2 um strap of each
 every 6 um on both layers. The slice rows' M8 straps continue across the
 channels, so VDD_SW is one net on the die, and the M9 straps over the slices
 are pins of VDD_SW and VSS, as the core grid's M9 straps are of VDD and VSS
-(run r34, ``power/README.rst``).
+(run r37, ``power/README.rst``).
 
 Bumps
 ~~~~~
@@ -151,18 +151,18 @@ sites are the sources of the block's IR analysis.
 Drop and current
 ~~~~~~~~~~~~~~~~
 
-The workload power is 487.7 mW in all (sign-off of run r34, typical corner),
+The workload power is 488.4 mW in all (sign-off of run r37, typical corner),
 of which each slice takes 96.7 mW (run r17), so VDD_SW carries about 553 mA
 and VDD about 145 mA at that load. The static drop limit of 3% at 1.25 times
 that power is shared out as 0.6% inside a slice and 1.8% in the top, and the
 two add on VDD_SW and VSS.
 
 =======  ==================  ===========  ==============================
-rail     top (run r34)       slice (r17)  both levels at 1.25 x the power
+rail     top (run r37)       slice (r17)  both levels at 1.25 x the power
 =======  ==================  ===========  ==============================
-VDD      0.97%                            1.22%
+VDD      0.88%                            1.10%
 VDD_SW   1.10% (own check)   0.51%        2.02%
-VSS      1.02% (own check)   0.49%        1.88%
+VSS      1.03% (own check)   0.49%        1.89%
 =======  ==================  ===========  ==============================
 
 The top's VDD_SW and VSS figures come from ``make ir-slices``, which feeds
@@ -250,12 +250,12 @@ at 100 MHz, and there is no clock multiplexer in the block.
 clock         frequency            source                        mean arrival at the port
                                                                  registers (SS, TT, FF)
 ============  ===================  ============================  ===========================
-``clk_core``  1.35 GHz (740.7 ps)  the chip's core clock         649.1, 519.8, 442.7 ps
-``clk_reg``   200 MHz (5 ns)       the host's register bus       303.0, 236.5, 198.1 ps
+``clk_core``  1.35 GHz (740.7 ps)  the chip's core clock         645.0, 517.9, 442.0 ps
+``clk_reg``   200 MHz (5 ns)       the host's register bus       279.3, 222.9, 189.4 ps
                                    clock, asynchronous
 ============  ===================  ============================  ===========================
 
-The arrivals are from the sign-off of run r34. The top's tree is balanced to
+The arrivals are from the sign-off of run r37. The top's tree is balanced to
 the slice clock pins, so each slice's registers take their clock about 330 ps
 (the slice's own tree, at SS) after the top's. Each slice takes ``clk_core``
 through a clock gate in the top, which the sequencer opens at power-up and
@@ -306,9 +306,9 @@ Every port is timed from the mean clock arrival at the port registers of its
 clock. The constraints pick a reference register whose clock pin arrives at
 that mean, and set each port's delay against it, so the block's insertion
 delay is not charged to the budget. The port registers must then stay within
-5% of the period (37.0 ps) or 30 ps of the mean. In run r34 the 777
-``clk_core`` port registers stayed within 18.1 ps of it at every corner and
-the 78 ``clk_reg`` port registers within 10.9 ps. The Liberty views carry the block's
+5% of the period (37.0 ps) or 30 ps of the mean. In run r37 the 777
+``clk_core`` port registers stayed within 13.7 ps of it at every corner and
+the 78 ``clk_reg`` port registers within 16.5 ps. The Liberty views carry the block's
 clock insertion, so the chip's own timing with them includes it.
 
 .. list-table::
@@ -374,8 +374,8 @@ mode). ``scan_out[7]`` counts from ``clk_reg`` and the other scan ports from
 Timing is checked at three corners, SS (0.63 V, 100 C) for setup, FF
 (0.77 V, 0 C) for hold and TT (0.70 V, 25 C) for clock slew and power, with a
 derate of 5% early and late on every cell and net and 10% on the SRAMs, and
-with the one extraction of the final layout. In run r34 setup is met by
-26.3 ps at SS and hold by 10.3 ps at FF in every mode.
+with the one extraction of the final layout. In run r37 setup is met by
+9.4 ps at SS and hold by 11.6 ps at FF in every mode.
 
 Test mode and scan
 ------------------
@@ -392,17 +392,17 @@ of each slice from west to east, then a segment of top flops, and leaves at
 ``clk_core`` into ``clk_reg``, which is safe for hold.
 
 =======  ==================  ==============  ===========  ============  =============
-chain    cells (r34)         in each slice   top segment  last clock    at scan_out
+chain    cells (r37)         in each slice   top segment  last clock    at scan_out
 =======  ==================  ==============  ===========  ============  =============
-0 to 6   8,158               1,851           754          ``clk_core``  as shifted in
-7        8,233               1,851           829          ``clk_reg``   inverted
+0 to 6   8,159               1,851           755          ``clk_core``  inverted
+7        8,238               1,851           834          ``clk_reg``   as shifted in
 =======  ==================  ==============  ===========  ============  =============
 
 The counts and polarities are the chain trace of ``make scan-shift`` on run
-r34's netlists, which found all 65,339 scan cells on a chain. The same target
+r37's netlists, which found all 65,351 scan cells on a chain. The same target
 shifts every chain of both final netlists at 100 MHz and checks that
 ``rail_off_req`` stays 0. The ``shift`` mode meets setup and hold at both
-levels (at the top +6.41 ns at SS and +10.3 ps at FF in run r34).
+levels (at the top +6.45 ns at SS and +11.6 ps at FF in run r37).
 
 Hand-off views
 --------------
@@ -468,12 +468,12 @@ from ``make ir-slices``.
 What was not checked
 --------------------
 
-The top is not signed off. Run r34's whole sign-off ended SIGNOFF OPEN: 28
+The top is not signed off. Run r37's whole sign-off ended SIGNOFF OPEN: 28
 checks passed, DRC, slack, clocks, electrical, LVS, power and the function
 checks among them, and the command's own drop on VDD_SW and VSS, for which
 the own check above stands in, is open on its ``tool:`` rows. Flat timing across both levels meets setup
-(+13.7 ps at SS) and hold (+13.4 ps at FF). The slice passed its whole
-sign-off on run r17 in the release run.
+(+13.7 ps at SS) and hold (+11.0 ps at FF). The slice passed its whole
+sign-off on run r17 again with the present bench.
 
 The SRAMs have only a typical Liberty view, which sign-off derates by 10% at
 every corner. Every path through an SRAM in the slow and fast views, and the

@@ -1074,16 +1074,17 @@ failing on spoiled inputs).
 Mutants the ports do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's mutant check in the whole sign-off of run r26 caught 26 of 30
-mutants and 19 of 20 in control logic, and so did the run on r31, whose
-control survivor was 110 instead of 93. The bench sees only the top's ports,
-and none of r26's five survivors changes anything there that the interface
-specifies. Each was run against the command's own mutated netlist in all
-eleven bench runs; for 22, 23, 26 and 93 the ports matched the design cycle
-for cycle. We gave 110 the same treatment on r31's mutated netlist in all
-twelve runs of the present bench, the meeting run included. Its port traces
+The top's mutant check in the whole sign-off of run r37 caught 27 of 30
+mutants and 19 of 20 in control logic. Its survivors are 4, 23 and 26, and
+110 in control logic. The bench sees only the top's ports, and none of them
+changes anything there that the interface specifies. Mutant 23 of r37 is the
+mutation that was 22 in the runs on r26 and r31. For that mutation, for 26
+and for two more survivors of r26 that r37 does not draw, the mutated
+netlists of r26 were run in all eleven bench runs of the time, and the ports
+matched the design cycle for cycle. We gave 110 the same treatment on r31's mutated netlist in
+all twelve runs of that bench, the meeting run included, and its port traces
 matched the unmutated netlist's in every run, 1,561,355 ``clk_core`` cycles
-in all.
+in all. These comparisons were not repeated on r37.
 
 .. list-table::
    :header-rows: 1
@@ -1097,24 +1098,15 @@ in all.
        74,456, both 7,301 pixels per 1,000 cycles). The interface gives the
        throughput only as a lower bound, and the reference model computes
        pixels, not cycles, so no run can predict the exact cycle count.
-   * - 22, ``out_valid`` of slice 1 never reset
+   * - 23, ``out_valid`` of slice 1 never reset
      - The slice reset is held for 16 clocked cycles and the stage in front of
        the output register is cleared in the first of them, so ``out_valid``
        is 0 from the second. The clamps open two cycles after the release.
-   * - 23, ``u_reg_reset_to_core.stage2`` never reset
-     - The core end of the handshake is reset one ``clk_core`` cycle after
-       ``rst_reg_n`` falls instead of at once. An access that reaches its
-       execute stage in that cycle is then performed but not acknowledged,
-       which the interface allows ("performed once or not at all"). A sweep
-       of the reset across one ``MAP_DATA`` write found such offsets.
    * - 26, clock enable of slice 1 stuck at 1
      - The slice clock keeps running while the slice is off, which changes
        only power. The extra edges come while the slice is in reset or
        clamped, and every power-up resets it for 16 cycles before the clamps
        open.
-   * - control 93, bit 2 of ``east_slot`` in slice 3 held at 1
-     - Slice 3 receives no east halo beats, because the frame's east edge is
-       never joined, so its east halo store is never written or read.
    * - control 110, ``!stage_valid && dec_empty`` held at 1 in slice 3's
        ``writer_idle``
      - The flag then ignores a staged word and the decimator queue. The gate
@@ -1135,28 +1127,28 @@ in all.
 Measured
 --------
 
-Figures from the final layouts (slice run r17, top run r34), their whole
-sign-off runs in the release run, the own checks and the bench's workload
-run on the RTL.
+Figures from the final layouts (slice run r17, top run r37), their whole
+sign-off runs on the present RTL and bench, the own checks and the bench's
+workload run on the RTL.
 
 ===============================  ==========  ==============  ==================
 figure                           target      slice           top
 ===============================  ==========  ==============  ==================
-synthesized cells                60k / 30k   53,148          23,627
-placed cells (final)                         62,517          51,018
+synthesized cells                60k / 30k   53,148          23,228
+placed cells (final)                         62,517          52,190
 utilisation                      63%         63.38%          --
 die (um)                         6:1 strip   251.6 x 138.2   1,214.5 x 218.2
-setup WNS, func, slow (ps)       >= 0        +19.2           +26.3
-hold WNS, fast (ps)              >= 0        +2.9            +10.3
-port register spread (ps)        <= 37       21.5            18.1
-clock slew at TT (ps)            <= 60       45.5            33.0
-SLVT share                       <= 32%      9.9%            23.2%
+setup WNS, func, slow (ps)       >= 0        +19.2           +9.4
+hold WNS, fast (ps)              >= 0        +2.9            +11.6
+port register spread (ps)        <= 37       21.5            13.7
+clock slew at TT (ps)            <= 60       45.5            29.0
+SLVT share                       <= 32%      9.9%            20.7%
 IR drop, own share               0.6 / 1.8%  0.51%           VDD_SW 1.10%,
-                                                             VSS 1.02%,
-                                                             VDD 1.06% (own
+                                                             VSS 1.03%,
+                                                             VDD 1.00% (own
                                                              check)
 write latency (cycles)           <= 6        6 (RTL)         6 (RTL)
 pixels_per_kcycle                >= 6,214    7,301 (RTL)     7,301 (RTL)
-workload power (mW)                          96.7            487.7 (all)
+workload power (mW)                          96.7            488.4 (all)
 sign-off                         PASS        PASS            OPEN (IR tool:)
 ===============================  ==========  ==============  ==================

@@ -31,3 +31,6 @@ r31,fru_top,route,34a9df0,ea51358,35.6,0.0,4.4,,0,,,20.4,r30 with the tree's ske
 r32,fru_top,route,34a9df0,,6.0,0.0,-8.2,,0,,,,input buffers kept from placement on and SRAM clock pins on buffers of their own; placement changed; ECO estimate; not carried on
 r33,fru_top,route,34a9df0,,26.3,0.0,10.3,,0,,,,r31's flow with SRAM clock pins on buffers of their own and the input buffers kept after the tree; partial sign-off timing; clocks and electrical verdicts not reached; not landed
 r34,fru_top,route,34a9df0,a3b2608,26.3,0.0,10.3,,0,,51018,23.2,r31 with SRAM clock pins on BUFx8s of their own and fab_tvalid buffered again after the tree; byte for byte r33; the release run from a clean checkout; whole sign-off SIGNOFF OPEN (28 passed; open only on the two IR tool: rows); see release_1_0.rst
+r35,fru_top,route,c3eccc3,c3eccc3,-59.8,-3272.0,7.6,,0,,52328,20.5,first layout of the mended RTL (fall wait; SRAM enables held off by the core reset; clk_reg side asserting synchronously); 217 of 240 failing endpoints fabric inputs padded for hold against an estimated reference register; make check-routed figures; see r35_r37_mend.rst
+r36,fru_top,route,c3eccc3,,-66.9,-2080.5,16.6,,0,,52327,20.5,r35's routed database; the ECO extracts before it reads the constraints; ECO's own timing; not carried on
+r37,fru_top,route,c3eccc3,c90d6f5,9.4,0.0,11.6,,0,,52190,20.7,r35's routed database; the ECO first takes 246 surplus hold buffers off late paths; whole sign-off SIGNOFF OPEN (28 passed; open only on the two IR tool: rows); the final layout; see r35_r37_mend.rst
