@@ -463,3 +463,28 @@ then shown by a run.
        as in the whole run). Whether the entry or the lighter load of that
        run decided it was not found out.
      - slice ``--release`` run of release 1.0 (runs/release_1_0.rst)
+   * - C11
+     - A ``rail_good`` pulse in state 4, low at three edges, aborts, and
+       state 1 begins while the synchroniser still holds the sample from
+       before ``rail_off_req`` rose. ``rail_off_req`` falls after three
+       cycles, the slices start, and the PMIC's own off aborts the next
+       frame about 170 ns later.
+     - high
+     - State 1 counts ``rail_good`` only in samples taken 31 or more cycles
+       after ``rail_off_req`` rose, and the PMIC keeps a low that comes from
+       20 ns after the rise until ``rail_off_req`` falls (interface, Power and
+       sequencing; integration notes, Power sequence).
+     - ``meeting`` run, step ``pulse_pmic``, and the port checker in every
+       run (runs/r35_r37_mend.rst)
+   * - C12
+     - ``rst_core_n`` falling near a ``clk_core`` edge reaches some registers
+       before the edge and others after it, so ``map_req`` can set while
+       ``map_pointer`` bits clear, and a map word is written at the wrong
+       address, which the host has been told survives the reset.
+     - medium
+     - Every SRAM enable of the top is held off by the core reset
+       synchroniser's output, and the ``clk_reg`` side and the core end of
+       the handshake under ``rst_reg_n`` assert synchronously (plan, Clocks,
+       resets and modes).
+     - ``make reset-sweep`` and ``make reset-sweep-skewed`` on the final top
+       (runs/r35_r37_mend.rst)
